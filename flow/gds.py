@@ -1,13 +1,21 @@
 # Stream a routed level to GDS
 
 import os
+import re
 
 import pya
 
 platform = os.environ["PLATFORM_DIR"]
 design = os.environ["DESIGN"]
-lefs = [os.environ["TECH_LEF"]] + os.environ["CELL_LEFS"].split() + os.environ.get("MACRO_LEFS", "").split()
+macro_lefs = [os.path.abspath(path) for path in os.environ.get("MACRO_LEFS", "").split()]
+lefs = [os.path.abspath(path) for path in [os.environ["TECH_LEF"]] + os.environ["CELL_LEFS"].split()] + macro_lefs
 macro_gds = os.environ.get("MACRO_GDS", "").split()
+
+# Stop on a missing LEF
+# The DEF reader looks for relative LEF paths beside the DEF and only warns when it finds none, so every path is made absolute and checked.
+missing = [path for path in lefs if not os.path.isfile(path)]
+if missing:
+    raise RuntimeError(f"gds: LEF files not found: {' '.join(missing)}")
 cell_gds = [os.path.join(platform, "gds", name) for name in ("asap7sc7p5t_28_L_220121a.gds", "asap7sc7p5t_28_SL_220121a.gds")]
 
 # Read the DEF with the kit's layer map
@@ -39,6 +47,24 @@ macro_options.cell_conflict_resolution = pya.LoadLayoutOptions.CellConflictResol
 for path in macro_gds:
     layout.read(path, macro_options)
     print(f"gds: merged {path}")
+
+# Stop on a hardened block placed outside the die or over another one
+# The DEF reader places a flipped block by the outline that its LEF gives, so a block missing from the LEF lands one block height off.
+with open(os.environ["INPUT"]) as def_file:
+    header = def_file.read(200000)
+units = float(re.search(r"UNITS DISTANCE MICRONS (\d+)", header).group(1))
+corners = [float(value) / units for value in re.search(r"DIEAREA \( (\S+) (\S+) \) \( (\S+) (\S+) \)", header).groups()]
+die = pya.DBox(*corners)
+macro_names = set()
+for path in macro_lefs:
+    with open(path) as lef:
+        macro_names |= {line.split()[1] for line in lef if line.startswith("MACRO ")}
+blocks = [(instance.cell.name, instance.dbbox()) for instance in layout.cell(design).each_inst() if instance.cell.name in macro_names]
+outside = [name for name, box in blocks if not die.contains(box.p1) or not die.contains(box.p2)]
+overlaps = sum(1 for i, (_, box) in enumerate(blocks) for _, other in blocks[i + 1:] if (box & other).area() > 0)
+print(f"gds: {len(blocks)} hardened blocks, {len(outside)} outside the die, {overlaps} overlapping pairs")
+if outside or overlaps or len(blocks) != int(os.environ.get("MACRO_COUNT", len(blocks))):
+    raise RuntimeError(f"gds: {len(blocks)} blocks placed, {len(outside)} outside the die and {overlaps} overlapping pairs")
 
 # Copy the level and the cells it uses into a clean layout
 stream = pya.Layout()

@@ -174,7 +174,7 @@ $(TOP_DIR)/final_%.spef: $(TOP_DIR)/final.odb $(TILE_VIEWS)/$(TILE)_%.lib $(TOP_
 
 # Stream the GDS with the tile's own layout
 $(TOP_DIR)/final.gds: $(TOP_DIR)/final.def $(TILE_LEF) $(TILE_DIR)/final.gds flow/gds.py
-	DESIGN=$(TOP) INPUT=$< OUTPUT=$@ MACRO_LEFS=$(TILE_LEF) MACRO_GDS=$(TILE_DIR)/final.gds \
+	DESIGN=$(TOP) INPUT=$< OUTPUT=$@ MACRO_LEFS=$(TILE_LEF) MACRO_GDS=$(TILE_DIR)/final.gds MACRO_COUNT=16 \
 	  klayout -b -r flow/gds.py > $(TOP_DIR)/gds.log
 
 # Save a picture of the routed top
