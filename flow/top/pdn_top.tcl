@@ -47,8 +47,9 @@ add_pdn_connect -grid top -layers {M7 M8}
 add_pdn_connect -grid top -layers {M8 M9} -cut_pitch {0.114 0.114}
 
 # Drop the M7 straps onto the tiles' M6 supply pins
+# The core grid's M5 straps stop at this halo. Half a row lets them cross the rails along the tiles' edges, which a full row's halo left without vias (31 mV of VSS drop in run top-east).
 define_pdn_grid -name tile -macro -cells $::env(TILE) -voltage_domains CORE \
-  -halo {1.08 1.08 1.08 1.08}
+  -halo {0.54 0.54 0.54 0.54}
 add_pdn_connect -grid tile -layers {M6 M7} -cut_pitch {0.078 0.078}
 
 pdngen
