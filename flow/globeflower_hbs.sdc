@@ -45,6 +45,41 @@ set_timing_derate -late 1.05 -cell_delay
 set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
 
+# Sort the scan outputs by the clock of their last flop
+# The stitcher puts each chain's clk_cfg flops last, so a chain that holds some ends on clk_cfg. Its port is timed against clk_cfg, since a budget from the clk_core arrival missed hold by 243 ps there. Before stitching every scan output is tied low and counts as clk_core.
+set cfg_registers {}
+foreach cell [all_registers -clock clk_cfg] {
+  lappend cfg_registers [get_full_name $cell]
+}
+set scan_core_outputs {}
+set scan_cfg_outputs {}
+foreach port [get_ports {scan_out[*]}] {
+  # Walk back through the port's buffers to the flop that drives it
+  set launch_clock clk_core
+  set net [get_nets -quiet [get_full_name $port]]
+  for {set step 0} {$step < 20 && $net ne ""} {incr step} {
+    set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
+    if {[llength $driver] != 1} {
+      break
+    }
+    set cell [get_cells -of_objects $driver]
+    if {[get_full_name $cell] in $cfg_registers} {
+      set launch_clock clk_cfg
+      break
+    }
+    set inputs [get_pins -quiet -of_objects $cell -filter "direction == input"]
+    if {[llength $inputs] != 1} {
+      break
+    }
+    set net [get_nets -quiet -of_objects $inputs]
+  }
+  if {$launch_clock eq "clk_cfg"} {
+    lappend scan_cfg_outputs $port
+  } else {
+    lappend scan_core_outputs $port
+  }
+}
+
 # Count port budgets from the mean clock arrival
 source /opt/signoff/sdc.tcl
 set core_outside [at_mean_arrival clk_core]
@@ -54,13 +89,13 @@ if {$mode eq "shift"} {
   # Budget every port at 30% of the shift clock
   # In shift both clocks come from the tester at one period and are timed together, since chains pass through both domains.
   set core_inputs [get_ports {cand_valid cand_data[*] drain_ready scan_en scan_in[*]}]
-  set core_outputs [get_ports {cand_ready drain_valid drain_data[*] drain_last scan_out[*]}]
+  set core_outputs [concat [get_ports {cand_ready drain_valid drain_data[*] drain_last}] $scan_core_outputs]
   set_input_delay {*}$core_outside -max 3000 $core_inputs
   set_input_delay {*}$core_outside -min 0 $core_inputs
   set_output_delay {*}$core_outside -max 3000 $core_outputs
   set_output_delay {*}$core_outside -min 0 $core_outputs
   set cfg_inputs [get_ports {axi_awvalid axi_awaddr[*] axi_wvalid axi_wdata[*] axi_wstrb[*] axi_bready axi_arvalid axi_araddr[*] axi_rready}]
-  set cfg_outputs [get_ports {axi_awready axi_wready axi_bvalid axi_bresp[*] axi_arready axi_rvalid axi_rdata[*] axi_rresp[*]}]
+  set cfg_outputs [concat [get_ports {axi_awready axi_wready axi_bvalid axi_bresp[*] axi_arready axi_rvalid axi_rdata[*] axi_rresp[*]}] $scan_cfg_outputs]
   set_input_delay {*}$cfg_outside -max 3000 $cfg_inputs
   set_input_delay {*}$cfg_outside -min 0 $cfg_inputs
   set_output_delay {*}$cfg_outside -max 3000 $cfg_outputs
@@ -102,8 +137,13 @@ if {$mode eq "shift"} {
   set scan_budget [expr {ceil(0.3 * 943)}]
   set_input_delay {*}$core_outside -max $scan_budget [get_ports {scan_en scan_in[*]}]
   set_input_delay {*}$core_outside -min 0 [get_ports {scan_en scan_in[*]}]
-  set_output_delay {*}$core_outside -max $scan_budget [get_ports {scan_out[*]}]
-  set_output_delay {*}$core_outside -min 0 [get_ports {scan_out[*]}]
+  set_output_delay {*}$core_outside -max $scan_budget $scan_core_outputs
+  set_output_delay {*}$core_outside -min 0 $scan_core_outputs
+  if {[llength $scan_cfg_outputs]} {
+    set scan_cfg_budget [expr {ceil(0.3 * [get_property [get_clocks clk_cfg] period])}]
+    set_output_delay {*}$cfg_outside -max $scan_cfg_budget $scan_cfg_outputs
+    set_output_delay {*}$cfg_outside -min 0 $scan_cfg_outputs
+  }
 }
 
 # Resets

@@ -50,13 +50,6 @@ from = ["u_axi_cfg.u_core.response_error", "u_axi_cfg.u_core.response_rdata"]
 to = ["u_axi_cfg.u_slave.response_slverr", "u_axi_cfg.u_slave.axi_rdata"]
 reason = "the core holds the response until the next request, and the slave captures it when the synchronized acknowledge rises"
 
-[[crossing]]
-scheme = "other"
-from = ["u_axi_cfg.u_slave.axi_rdata[3]", "u_axi_cfg.u_slave.u_core_reset_sync.sync_out"]
-to = ["scan_out"]
-modes = ["func"]
-reason = "the last flops of chains 0 and 4 drive scan_out, which carries only shift data; the functional mode never reads it"
-
 # Ports that the function leaves constant or unread
 [[allow]]
 what = "constant_output"
@@ -71,10 +64,10 @@ reason = "candidate bits 95 to 87 are reserved and ignored, and no register fiel
 # Scan chains
 # The RTL declares the scan ports with scan_out tied low, and the flow stitches the chains after global placement.
 [[inserted]]
-hold = { scan_en = 0 }
+hold = { scan_en = 0, "splat_tile/scan_in*" = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "the chains are stitched by placement after synthesis"
+reason = "the chains are stitched by placement after synthesis, through the spine's flops and the tiles' scan inputs, which the tile reads only while scan_en is 1"
 
 # Bump feed points
 # The grid script writes them beside the layout, and the committed copy must match it.
