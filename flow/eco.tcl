@@ -24,12 +24,19 @@ report_stage eco_before
 # Setup is judged at the slow corner and hold at the fast one, as in the stage reports.
 set setup_wns [sta::worst_slack -scene ss -max]
 set hold_wns [sta::worst_slack -scene ff -min]
-if {$setup_wns >= 0 && $hold_wns >= 0} {
+set slew_misses [sta::max_slew_violation_count]
+set capacitance_misses [sta::max_capacitance_violation_count]
+puts "ECO: worst setup slack $setup_wns, worst hold slack $hold_wns, $slew_misses slew and $capacitance_misses capacitance misses"
+if {$setup_wns >= 0 && $hold_wns >= 0 && $slew_misses == 0 && $capacitance_misses == 0} {
   # Copy the routed file, since extraction has dropped the router's patches from the loaded database
   puts "ECO: setup and hold are met on the extracted wires, so the routed database is kept"
   file copy -force $::env(INPUT) $::env(OUTPUT)
   exit
 }
+
+# Repair slew and capacitance on the extracted wires
+# The detailed router lengthens some nets past the slew limit that the estimate met.
+repair_design
 
 # Repair setup, then hold, on the extracted wires
 repair_stage_timing $::env(SETUP_MARGIN) $::env(HOLD_MARGIN)

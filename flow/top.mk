@@ -19,6 +19,9 @@ TILE_SCAN_CHAINS = 4
 
 # Clock tree, routing and final settings
 # The top routes up to M7, whose kept tracks the floorplan has already blocked.
+# Clock balance: window each side, tile tolerance, buffer step and most buffers a round, all in ps, then rounds
+# The spine's registers and the tiles' registers must fall within 100 ps. A 35 ps window leaves the tile's own 60 ps spread at SS inside it.
+TOP_CLOCK_BALANCE = 35 8 25 4 4
 TOP_SETUP_MARGIN = 10
 TOP_HOLD_MARGIN = 10
 TOP_ECO_SETUP_MARGIN = 0
@@ -26,9 +29,11 @@ TOP_ECO_HOLD_MARGIN = 5
 TOP_ROUTING_LAYERS = M2-M7
 TOP_CLOCK_LAYERS = M4-M7
 # Reserve routing capacity by layer
-# The first global route of the top held the tile's reserves and still had overflow around the drain FIFO after 40 extra passes, so the spine's lower layers keep less. The tiles' M6 supply pins and the kept M7 tracks already block part of M6 and M7.
-TOP_LAYER_ADJUSTMENTS = M2 0.35 M3 0.20 M4 0.15 M5 0.20 M6 0.15 M7 0.05
+# The first global route of the top held the tile's reserves and overflowed around the drain FIFO at the spine's east end, so the spine's layers keep less and the floorplan has a 30 um east margin. M2 keeps the tile's 0.50, since 0.35 there left detailed routing at 2 h 6 min in run top-east. The tiles' M6 supply pins and the kept M7 tracks already block part of M6 and M7.
+TOP_LAYER_ADJUSTMENTS = M2 0.50 M3 0.20 M4 0.15 M5 0.20 M6 0.15 M7 0.05
 TOP_ROUTE_ITERATIONS = 64
+# Route the top on 12 threads, since its detailed routing and ECO are most of the run (peak 19.6 GB in run top-east)
+TOP_ROUTE_THREADS ?= 12
 TOP_VIEWS = $(TOP_DIR)/views
 
 # Tile views, from the routed tile and its extracted wires
@@ -132,11 +137,11 @@ $(TOP_DIR)/place.png: $(TOP_DIR)/place.odb flow/top/image_top.tcl
 	INPUT=$< OUTPUT=$@ $(OPENROAD_GUI) -log $(TOP_DIR)/image.log flow/top/image_top.tcl
 
 # Build the clock trees, then repair setup and hold
-$(TOP_DIR)/cts.stamp: $(TOP_DIR)/place.odb $(TILE_LIB_SS) $(TILE_LIB_FF) $(TOP_SDC) flow/libraries.tcl flow/top/libraries_top.tcl flow/setup.tcl flow/report.tcl flow/repair.tcl flow/top/cts_top.tcl FORCE
-	@$(stamp) $(KIT) $(TOP_SETUP_MARGIN) $(TOP_HOLD_MARGIN) $(NUM_THREADS)
+$(TOP_DIR)/cts.stamp: $(TOP_DIR)/place.odb $(TILE_LIB_SS) $(TILE_LIB_FF) $(TOP_SDC) flow/libraries.tcl flow/top/libraries_top.tcl flow/setup.tcl flow/report.tcl flow/repair.tcl flow/top/cts_top.tcl flow/top/balance_clock.tcl FORCE
+	@$(stamp) $(KIT) $(TOP_SETUP_MARGIN) $(TOP_HOLD_MARGIN) $(TOP_CLOCK_BALANCE) $(NUM_THREADS)
 $(TOP_DIR)/cts.odb: $(TOP_DIR)/cts.stamp
 	$(top_env) $(top_tile_env) INPUT=$(TOP_DIR)/place.odb OUTPUT=$@ SETUP_MARGIN=$(TOP_SETUP_MARGIN) HOLD_MARGIN=$(TOP_HOLD_MARGIN) \
-	  $(OPENROAD) -log $(TOP_DIR)/cts.log flow/top/cts_top.tcl
+	  CLOCK_BALANCE="$(TOP_CLOCK_BALANCE)" $(OPENROAD) -log $(TOP_DIR)/cts.log flow/top/cts_top.tcl
 
 # Route globally and repair on the routed estimate
 $(TOP_DIR)/route_global.stamp: $(TOP_DIR)/cts.odb $(TILE_LIB_SS) $(TILE_LIB_FF) $(TOP_SDC) flow/libraries.tcl flow/top/libraries_top.tcl flow/setup.tcl flow/report.tcl flow/repair.tcl flow/route_global.tcl FORCE
@@ -147,18 +152,18 @@ $(TOP_DIR)/route_global.odb: $(TOP_DIR)/route_global.stamp
 
 # Route in detail
 $(TOP_DIR)/route.stamp: $(TOP_DIR)/route_global.odb $(TOP_SDC) flow/libraries.tcl flow/top/libraries_top.tcl flow/setup.tcl flow/route_detail.tcl FORCE
-	@$(stamp) $(KIT) $(TOP_ROUTE_ITERATIONS) $(TOP_ROUTING_LAYERS) $(TOP_CLOCK_LAYERS) $(ROUTE_THREADS)
+	@$(stamp) $(KIT) $(TOP_ROUTE_ITERATIONS) $(TOP_ROUTING_LAYERS) $(TOP_CLOCK_LAYERS) $(TOP_ROUTE_THREADS)
 $(TOP_DIR)/route.odb: $(TOP_DIR)/route.stamp
 	$(top_env) $(top_tile_env) $(top_route_env) INPUT=$(TOP_DIR)/route_global.odb OUTPUT=$@ ROUTE_ITERATIONS=$(TOP_ROUTE_ITERATIONS) \
-	  openroad -no_init -no_splash -exit -threads $(ROUTE_THREADS) -log $(TOP_DIR)/route.log flow/route_detail.tcl
+	  openroad -no_init -no_splash -exit -threads $(TOP_ROUTE_THREADS) -log $(TOP_DIR)/route.log flow/route_detail.tcl
 
 # Repair the last misses on the extracted wires
 $(TOP_DIR)/eco.stamp: $(TOP_DIR)/route.odb $(TILE_LIB_SS) $(TILE_LIB_FF) $(TOP_SDC) flow/libraries.tcl flow/top/libraries_top.tcl flow/setup.tcl flow/report.tcl flow/repair.tcl flow/eco.tcl FORCE
-	@$(stamp) $(KIT) $(TOP_ECO_SETUP_MARGIN) $(TOP_ECO_HOLD_MARGIN) $(TOP_ROUTE_ITERATIONS) $(TOP_ROUTING_LAYERS) $(TOP_CLOCK_LAYERS) $(TOP_LAYER_ADJUSTMENTS) $(ROUTE_THREADS)
+	@$(stamp) $(KIT) $(TOP_ECO_SETUP_MARGIN) $(TOP_ECO_HOLD_MARGIN) $(TOP_ROUTE_ITERATIONS) $(TOP_ROUTING_LAYERS) $(TOP_CLOCK_LAYERS) $(TOP_LAYER_ADJUSTMENTS) $(TOP_ROUTE_THREADS)
 $(TOP_DIR)/eco.odb: $(TOP_DIR)/eco.stamp
 	$(top_env) $(top_tile_env) $(top_route_env) INPUT=$(TOP_DIR)/route.odb OUTPUT=$@ ROUTE_ITERATIONS=$(TOP_ROUTE_ITERATIONS) \
 	  SETUP_MARGIN=$(TOP_ECO_SETUP_MARGIN) HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN) \
-	  openroad -no_init -no_splash -exit -threads $(ROUTE_THREADS) -log $(TOP_DIR)/eco.log flow/eco.tcl
+	  openroad -no_init -no_splash -exit -threads $(TOP_ROUTE_THREADS) -log $(TOP_DIR)/eco.log flow/eco.tcl
 
 # Fill and write the final database, DEF and netlist
 $(TOP_DIR)/final.stamp: $(TOP_DIR)/eco.odb $(TOP_SDC) flow/libraries.tcl flow/top/libraries_top.tcl flow/setup.tcl flow/finish.tcl FORCE

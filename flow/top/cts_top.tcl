@@ -8,8 +8,8 @@ source flow/repair.tcl
 read_constraints $::env(SDC)
 
 # Build both trees from LVT buffers
-# The tiles' views carry their own insertion delay, so the builder starts each tile's branch that much earlier than the spine's registers.
-clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_L \
+# The tiles' views carry their own insertion delay, so the builder starts each tile's branch that much earlier than the spine's registers. Leaf clusters are held to 35 um against long leaf wires, which gave the 104 ps clock-pin slew at TT in run top-east.
+clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_L -sink_clustering_max_diameter 35 \
   -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} \
   -sink_clustering_enable
 
@@ -26,6 +26,10 @@ check_constraints
 estimate_parasitics -placement
 repair_clock_nets
 detailed_placement
+
+# Balance the spine's registers against the tiles' registers
+source flow/top/balance_clock.tcl
+balance_clock {*}$::env(CLOCK_BALANCE)
 estimate_parasitics -placement
 report_stage cts_tree
 

@@ -17,8 +17,9 @@ if {$timed} {
 buffer_ports -inputs -outputs
 
 # Repair slew, capacitance and fanout
+# Slew keeps a 20% margin, since routed wires took the scan_en net's SE pins to 382 ps against the 320 ps limit in run top-east.
 estimate_parasitics -placement
-repair_design
+repair_design -slew_margin 20 -cap_margin 10
 
 # Legalize and connect the new cells' supplies
 # Repair buffers on nets to the outer rows can land over a tile, so a cell may move half a tile and a channel to reach a row.
