@@ -25,13 +25,14 @@ set m7_pitch [expr {90 * $m7_track_pitch / double($dbu)}]
 
 # Build the grid of the spine and channels
 # M1 and M2 follow the rows, M5 and M6 straps stop at the tiles, and M7 to M9 cross the whole die.
+# M7 runs to the die edge as well. Trimmed to the last via7_8 array, its straps ended flush with the via and broke the kit's end enclosure (V7.M7.EN.1, 22 markers at the top edge in run top-east).
 define_pdn_grid -name top -voltage_domains CORE
 add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 2.7
 add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 add_pdn_stripe -grid top -layer M7 -width $m7_width -spacing [expr {$m7_pitch / 2 - $m7_width}] \
-  -pitch $m7_pitch -offset $m7_offset
+  -pitch $m7_pitch -offset $m7_offset -extend_to_boundary
 add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 1.0 -pitch 5.2 -offset 1.3 \
   -snap_to_grid -extend_to_boundary
 add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing 1.0 -pitch 5.2 -offset 1.3 \
