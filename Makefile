@@ -164,7 +164,7 @@ $(TILE_DIR)/route.odb: $(TILE_DIR)/route.stamp
 	$(tile_env) $(tile_route_env) INPUT=$(TILE_DIR)/route_global.odb OUTPUT=$@ ROUTE_ITERATIONS=$(TILE_ROUTE_ITERATIONS) \
 	  openroad -no_init -no_splash -exit -threads $(ROUTE_THREADS) -log $(TILE_DIR)/route.log flow/route_detail.tcl
 
-# Repair the last misses on the extracted wires and route the changed nets
+# Repair the last misses on the extracted wires and route every net again
 $(TILE_DIR)/eco.stamp: $(TILE_DIR)/route.odb $(TILE_SDC) flow/libraries.tcl flow/setup.tcl flow/report.tcl flow/repair.tcl flow/eco.tcl FORCE
 	@$(stamp) $(KIT) $(TILE_ECO_SETUP_MARGIN) $(TILE_ECO_HOLD_MARGIN) $(TILE_ROUTE_ITERATIONS) $(TILE_ROUTING_LAYERS) $(TILE_CLOCK_LAYERS) $(TILE_LAYER_ADJUSTMENTS) $(ROUTE_THREADS)
 $(TILE_DIR)/eco.odb: $(TILE_DIR)/eco.stamp

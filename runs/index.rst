@@ -128,7 +128,7 @@ estimated from placement. Area is the standard-cell area without fill.
      - 0 after 3 extra passes
      - 0
      - 175,665 (with the tiles)
-     - :doc:`top_route`
+     - :doc:`top_route`, :doc:`top_signoff`
 
 The bench runs under ``signoff run signoff/globeflower_hbs.toml --only
 lock,design,bench,mutants,coverage``. On the two-lane RTL every one of the
