@@ -34,42 +34,6 @@ if {$setup_wns >= 0 && $hold_wns >= 0 && $slew_misses == 0 && $capacitance_misse
   exit
 }
 
-# Note each net's pins before the repair
-# ECO_REROUTE=changed keeps the wires of every net whose pins neither moved nor changed, and routes only the others again. The default, all, strips every wire.
-set reroute_mode [expr {[info exists ::env(ECO_REROUTE)] ? $::env(ECO_REROUTE) : "all"}]
-if {$reroute_mode ni {all changed}} {
-  error "ECO_REROUTE must be all or changed, not $reroute_mode"
-}
-proc net_pins {net} {
-  set pins {}
-  foreach iterm [$net getITerms] {
-    set inst [$iterm getInst]
-    lappend pins [list [$inst getName] [[$iterm getMTerm] getName] [[$inst getMaster] getName] \
-      [$inst getLocation] [$inst getOrient]]
-  }
-  foreach bterm [$net getBTerms] {
-    lappend pins [list [$bterm getName]]
-  }
-  return [lsort $pins]
-}
-proc set_route_layers {} {
-  set_routing_layers -signal $::env(ROUTING_LAYERS) -clock $::env(CLOCK_LAYERS)
-  foreach {layer_name adjustment} $::env(LAYER_ADJUSTMENTS) {
-    set_global_routing_layer_adjustment $layer_name $adjustment
-  }
-}
-set block [ord::get_db_block]
-if {$reroute_mode eq "changed"} {
-  set_route_layers
-  set pins_before [dict create]
-  foreach net [$block getNets] {
-    if {![$net isSpecial]} {
-      dict set pins_before [$net getName] [net_pins $net]
-    }
-  }
-  global_route -start_incremental
-}
-
 # Repair slew and capacitance on the extracted wires
 # The detailed router lengthens some nets past the slew limit that the estimate met.
 repair_design
@@ -80,45 +44,27 @@ detailed_placement
 check_placement -verbose
 global_connect
 
-# Strip the wires of changed nets and route them again
-# Rerouting only the changed nets once stopped the detailed router with a broken connection on rst_n, when a net whose pins had moved kept its old wire. Every net whose pin list, cells, places or orientations differ is stripped here.
-if {$reroute_mode eq "changed"} {
-  set stripped 0
-  foreach net [$block getNets] {
-    if {[$net isSpecial]} {
-      continue
-    }
-    set name [$net getName]
-    if {[dict exists $pins_before $name] && [dict get $pins_before $name] eq [net_pins $net]} {
-      continue
-    }
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
-      incr stripped
-    }
+# Strip every signal wire and route the repaired placement again
+# Rerouting only the changed nets stopped the detailed router with a broken connection on rst_n and a crash, so every net is routed again from fresh guides. The placement outside the new cells is unchanged.
+set block [ord::get_db_block]
+set stripped 0
+foreach net [$block getNets] {
+  if {[$net isSpecial]} {
+    continue
   }
-  puts "ECO: wires of $stripped changed nets stripped"
-  global_route -end_incremental -congestion_report_file $::env(RESULTS)/eco_congestion.rpt
-} else {
-  # Strip every signal wire
-  # The placement outside the new cells is unchanged, and every net is routed again from fresh guides.
-  set stripped 0
-  foreach net [$block getNets] {
-    if {[$net isSpecial]} {
-      continue
-    }
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
-      incr stripped
-    }
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+    incr stripped
   }
-  puts "ECO: wires of $stripped nets stripped"
-  set_route_layers
-  pin_access
-  global_route -congestion_iterations 100 -verbose
 }
+puts "ECO: wires of $stripped nets stripped"
+set_routing_layers -signal $::env(ROUTING_LAYERS) -clock $::env(CLOCK_LAYERS)
+foreach {layer_name adjustment} $::env(LAYER_ADJUSTMENTS) {
+  set_global_routing_layer_adjustment $layer_name $adjustment
+}
+pin_access
+global_route -congestion_iterations 100 -verbose
 
 # Route in detail
 detailed_route \

@@ -26,8 +26,6 @@ TOP_SETUP_MARGIN = 10
 TOP_HOLD_MARGIN = 10
 TOP_ECO_SETUP_MARGIN = 0
 TOP_ECO_HOLD_MARGIN = 5
-# Route again only the nets that the ECO changed, since routing every net again took as long as detailed routing
-TOP_ECO_REROUTE = changed
 TOP_ROUTING_LAYERS = M2-M7
 TOP_CLOCK_LAYERS = M4-M7
 # Reserve routing capacity by layer
@@ -161,10 +159,10 @@ $(TOP_DIR)/route.odb: $(TOP_DIR)/route.stamp
 
 # Repair the last misses on the extracted wires
 $(TOP_DIR)/eco.stamp: $(TOP_DIR)/route.odb $(TILE_LIB_SS) $(TILE_LIB_FF) $(TOP_SDC) flow/libraries.tcl flow/top/libraries_top.tcl flow/setup.tcl flow/report.tcl flow/repair.tcl flow/eco.tcl FORCE
-	@$(stamp) $(KIT) $(TOP_ECO_SETUP_MARGIN) $(TOP_ECO_HOLD_MARGIN) $(TOP_ECO_REROUTE) $(TOP_ROUTE_ITERATIONS) $(TOP_ROUTING_LAYERS) $(TOP_CLOCK_LAYERS) $(TOP_LAYER_ADJUSTMENTS) $(TOP_ROUTE_THREADS)
+	@$(stamp) $(KIT) $(TOP_ECO_SETUP_MARGIN) $(TOP_ECO_HOLD_MARGIN) $(TOP_ROUTE_ITERATIONS) $(TOP_ROUTING_LAYERS) $(TOP_CLOCK_LAYERS) $(TOP_LAYER_ADJUSTMENTS) $(TOP_ROUTE_THREADS)
 $(TOP_DIR)/eco.odb: $(TOP_DIR)/eco.stamp
 	$(top_env) $(top_tile_env) $(top_route_env) INPUT=$(TOP_DIR)/route.odb OUTPUT=$@ ROUTE_ITERATIONS=$(TOP_ROUTE_ITERATIONS) \
-	  SETUP_MARGIN=$(TOP_ECO_SETUP_MARGIN) HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN) ECO_REROUTE=$(TOP_ECO_REROUTE) \
+	  SETUP_MARGIN=$(TOP_ECO_SETUP_MARGIN) HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN) \
 	  openroad -no_init -no_splash -exit -threads $(TOP_ROUTE_THREADS) -log $(TOP_DIR)/eco.log flow/eco.tcl
 
 # Fill and write the final database, DEF and netlist
