@@ -26,6 +26,9 @@ TOP_SETUP_MARGIN = 10
 TOP_HOLD_MARGIN = 10
 TOP_ECO_SETUP_MARGIN = 0
 TOP_ECO_HOLD_MARGIN = 5
+# Give TOP_ECO=none to fill and stream the routed database without the ECO round
+TOP_ECO ?= repair
+top_finish_input = $(if $(filter none,$(TOP_ECO)),$(TOP_DIR)/route.odb,$(TOP_DIR)/eco.odb)
 TOP_ROUTING_LAYERS = M2-M7
 TOP_CLOCK_LAYERS = M4-M7
 # Reserve routing capacity by layer
@@ -166,10 +169,10 @@ $(TOP_DIR)/eco.odb: $(TOP_DIR)/eco.stamp
 	  openroad -no_init -no_splash -exit -threads $(TOP_ROUTE_THREADS) -log $(TOP_DIR)/eco.log flow/eco.tcl
 
 # Fill and write the final database, DEF and netlist
-$(TOP_DIR)/final.stamp: $(TOP_DIR)/eco.odb $(TOP_SDC) flow/libraries.tcl flow/top/libraries_top.tcl flow/setup.tcl flow/finish.tcl FORCE
+$(TOP_DIR)/final.stamp: $(top_finish_input) $(TOP_SDC) flow/libraries.tcl flow/top/libraries_top.tcl flow/setup.tcl flow/finish.tcl FORCE
 	@$(stamp) $(KIT)
 $(TOP_DIR)/final.odb $(TOP_DIR)/final.def $(TOP_DIR)/final.v &: $(TOP_DIR)/final.stamp
-	$(top_env) $(top_tile_env) $(top_route_env) INPUT=$(TOP_DIR)/eco.odb \
+	$(top_env) $(top_tile_env) $(top_route_env) INPUT=$(top_finish_input) \
 	  $(OPENROAD) -log $(TOP_DIR)/finish.log flow/finish.tcl
 
 # Extract and time each corner in a session of its own

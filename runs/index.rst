@@ -89,6 +89,16 @@ estimated from placement. Area is the standard-cell area without fill.
      - 0
      - 5,129 (routed)
      - :doc:`splat_tile_eco`
+   * - tile-l2-repair
+     - ``splat_tile``, 2 lanes, slew repair in the ECO
+     - Routed, ECO, GDS, full sign-off
+     - -4.9
+     - -11.4
+     - -7.6
+     - 0
+     - 0
+     - 5,129 (routed)
+     - :doc:`splat_tile_eco`
    * - top-trial-1
      - ``globeflower_hbs``, first chain order
      - Clock tree, stopped in repair

@@ -87,3 +87,45 @@ minimum input delay on ``bc_valid`` and ``bc_data`` that counts the top
 repeater's clock-to-output would remove them, but changes the tile's SDC and
 so reruns the tile from its floorplan. That has not been done. Flat timing,
 which includes the top's repeater, judges these paths at the top.
+
+Slew repair in the ECO (run ``tile-l2-repair``)
+-----------------------------------------------
+
+The full sign-off of ``tile-l2-eco`` found 36 pins over the 320 ps slew limit
+at SS, worst 354 ps. The detailed router had lengthened those nets past what
+the estimate met, and the ECO repaired only timing. Run ``tile-l2-repair``
+adds ``repair_design`` on the extracted wires ahead of timing repair, so the
+ECO stage now runs whenever a slew or capacitance limit is missed. Nothing
+before the ECO changed, and the routed database was the same as in
+``tile-l2-eco``.
+
+On the extracted routed tile the ECO counted 38 slew misses, which one
+buffer cleared. Timing repair then added 30 hold buffers, and every net was
+routed again with no violation.
+
+.. list-table:: Tile after the ECO, SS setup and FF hold, 5% derate
+   :header-rows: 1
+
+   * - Stage
+     - ``tile-l2-eco`` WNS / hold (ps)
+     - ``tile-l2-repair`` WNS / hold (ps)
+   * - Routed, extracted, both corners in one session
+     - +9.2 / -7.9
+     - +9.2 / -7.9, 38 slew misses
+   * - After the ECO, both corners in one session
+     - -0.3 / -9.6
+     - -3.3 / -10.1
+   * - Final, one corner a session
+     - -1.6 / -7.8
+     - -4.9 / -7.6
+   * - Sign-off ``electrical``
+     - fail, 36 pins over 320 ps
+     - pass
+
+The full sign-off of ``tile-l2-repair`` passed every check except
+``slack``: setup -4.9 ps at SS on 6 of 7,365 endpoints (``bc_data[51]`` to
+``operand_data[51]``), and hold -7.6 ps at FF, -4.2 ps at SS and -3.8 ps at
+TT (``bc_data[125]`` to ``operand_data[125]``, 13 endpoints at FF). All of
+them are still at the ``bc_data`` pins. The tile holds 39,743 cells and
+5,129 um2 of standard cells, with 556 SLVT cells (1.4%).
+
