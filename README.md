@@ -14,14 +14,13 @@ hold at FF.
 ![Routed splat_tile (run tile-l2-eco), 102.06 um square](doc/images/tile_final.png)
 
 The block is **not signed off**. The tile is routed, streamed to GDS and
-taken through the full sign-off run, which passes every check but two: slack
-is open at -1.6 ps setup and -7.8 ps hold on the `bc_data` pins, and 36 pins
-miss the slew limit. The top is scan-stitched into sixteen chains, has both
-clock trees, is routed with no router violation, filled and streamed to GDS
-with the tile's layout (run `top-east`). Extracted, it misses setup by
-22.7 ps at SS and hold by 27.6 ps at FF. Its ECO, views and full sign-off are
-open. `signoff/pending` lists every miss measured so far, and every check that
-has not run.
+taken through the full sign-off run (run `tile-l2-repair`), which passes
+every check but slack: setup misses by 4.9 ps at SS and hold by 7.6 ps at FF,
+all at the `bc_data` pins. The top is scan-stitched into sixteen chains, has
+both clock trees balanced against the tiles, and is routed with no router
+violation, filled and streamed to GDS with the tile's layout (run
+`top-balanced`, without the ECO round). `signoff/pending` lists every miss
+measured so far, with its figure.
 
 ## Targets and results
 
@@ -68,6 +67,7 @@ SIGNOFF PASS signs a level off. The ASAP7 platform is read from
 | `make place-top` | `globeflower_hbs` from RTL to a placed database in `build/globeflower_hbs/` |
 | `make final-tile` | The tile's clock tree, routing, ECO, fill, GDS and extracted timing |
 | `make final-top views-top` | The top's scan chains, clock trees, routing, ECO, fill, GDS, extracted timing and hand-off views |
+| `make final-top views-top TOP_ECO=none` | The same without the ECO round, whose full reroute takes as long as detailed routing (run `top-balanced`) |
 | `make signoff` | Both levels to GDS, `signoff run` on the tile and then the top, and the project's own checks |
 | `make checks` | The own checks on the final views: flat timing and skew, latency stages, SLVT share, final floorplans and M7 keep-out, scan shift through every chain, four-state reset |
 | `make checks-selftest` | Each own check run on a planted fault, which it must fail |
