@@ -139,6 +139,16 @@ estimated from placement. Area is the standard-cell area without fill.
      - 0
      - 175,665 (with the tiles)
      - :doc:`top_route`, :doc:`top_signoff`
+   * - top-balanced
+     - ``globeflower_hbs``, measured-arrival clock balancing
+     - Routed, fill, GDS, extracted, full sign-off (no ECO)
+     - -41.2
+     - -372.8
+     - -13.7
+     - 0
+     - 0 (router)
+     - 175,504 (with the tiles)
+     - :doc:`top_balanced`
 
 The bench runs under ``signoff run signoff/globeflower_hbs.toml --only
 lock,design,bench,mutants,coverage``. On the two-lane RTL every one of the

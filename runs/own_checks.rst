@@ -4,9 +4,9 @@ Own checks and their self-tests
 The project's own scripts cover what ``signoff`` does not measure. You run
 them with ``make checks`` on the final views, and ``make checks-selftest``
 plants a fault for each and passes only if every check then fails. This
-record gives what ran in run ``tile-l2-eco`` and on the top of run
-``top-east``, whose detailed routing had not finished, so several checks ran
-on its globally routed netlist instead of a final one.
+record gives what ran on the final tile of run ``tile-l2-repair`` and the
+final top of run ``top-balanced``, which was routed and filled without the
+ECO round.
 
 Results
 -------
@@ -17,30 +17,45 @@ Results
    * - Check
      - Data
      - Result
-   * - Scan shift, tile (``checks-scan-tile``)
-     - ``build/splat_tile/final.v``
-     - PASS, 4 chains of 913 and 914 flops, 3,653 flops, 59 clock gates passing all 69,030 shift edges
-   * - Scan shift, flat top
-     - netlist written from the top's global-route database, with the final tile netlist
-     - PASS, 16 chains of 4,347 and 4,348 flops, 69,556 flops, 1,131 clock gates; Verilator build 430 s and 12.1 GB
-   * - Four-state reset (``checks-reset``, Icarus, RTL)
-     - ``design.json``
-     - PASS, 5,551 samples of 9 control outputs, none unknown after reset
+   * - Flat timing at SS (``checks-flat-ss``)
+     - both final netlists, the top's SPEF and the tile's for each of 16 copies
+     - FAIL, setup -50.0 ps on 56 endpoints; every path into and out of each tile copy meets setup
+   * - Flat timing at FF (``checks-flat-ff``)
+     - the same at FF
+     - FAIL, hold -13.7 ps on 122 endpoints; every path into and out of each tile copy meets hold
+   * - Skew of ``clk_core``, top and all tiles
+     - the same
+     - FAIL at SS, 104.8 ps over 69,464 registers (limit 100), related 356.3 ps; PASS at FF, 79.0 ps
    * - Latency stages (``checks/latency.tcl``)
-     - the same top netlist
-     - PASS, 2 broadcast stages to all 16 tiles, stall register one stage from the 7 front-end clock gates of every tile, 52 items
+     - both final netlists
+     - PASS, 2 broadcast stages to all 16 tiles, stall register one stage from the 7 front-end clock gates of every tile, edge at check + 3 suppressed
    * - SLVT share (``checks/slvt_share.py``)
-     - tile ``final.odb``, top global-route database
-     - PASS, 1.4% of the tile's cells and 0.2% of the top's (95 of 56,275)
+     - both ``final.odb``
+     - PASS, 1.4% of the tile's cells (556 of 39,743) and 0.2% of the top's (94 of 54,703)
    * - Final floorplan, tile
      - tile ``final.odb``
      - PASS, 51.5% utilization against 58%
-   * - Flat timing and skew at SS and FF
-     - needs the top's final netlist and SPEF
-     - not run
    * - Final floorplan, top, with the routed M7 keep-out
-     - needs the top's final database
-     - not run
+     - top ``final.odb``
+     - PASS, 57 items
+   * - Scan shift, tile (``checks-scan-tile``)
+     - ``build/splat_tile/final.v``
+     - PASS, 4 chains of 913 and 914 flops, 3,653 flops, 59 clock gates
+   * - Scan shift, flat top (``checks-scan-top``)
+     - both final netlists
+     - PASS, 16 chains of 4,347 and 4,348 flops, 69,556 flops, 1,131 clock gates passing all 5,207,124 shift edges; Verilator build 554 s and 12.1 GB
+   * - Four-state reset (``checks-reset``, Icarus, RTL)
+     - ``design.json``
+     - PASS, 5,551 samples of 9 control outputs, none unknown after reset
+
+Earlier results
+---------------
+
+On the top of run ``top-east`` the flat skew was 227.8 ps at SS and 132.2 ps
+at FF, flat hold -137.2 ps at FF, and one tile-to-tile chain path missed hold
+by 12.4 ps. The scan flush of the flat top passed there on the globally
+routed netlist (16 chains of 4,347 and 4,348 flops, 69,556 flops, Verilator
+build 430 s and 12.1 GB).
 
 Self-tests
 ----------

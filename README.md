@@ -26,19 +26,19 @@ measured so far, with its figure.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock at SS | 943 ps | Tile WNS -1.6 ps routed and extracted; top WNS -22.7 ps routed and extracted, at the sorter's key clock gates | `tile-l2-eco`, `top-east` in [runs](runs/index.rst) |
-| Hold at FF | no violation | Tile -7.8 ps routed and extracted, on the `bc_data` pins only; top -27.6 ps routed and extracted, on shift paths in the sorter | `tile-l2-eco`, `top-east` |
-| Size | about 400,000 placed cells | 692,000 after global route (16 x 39,742 tile, 56,291 top) | `tile-l2-eco`, `top-east` |
+| Core clock at SS | 943 ps | Tile WNS -4.9 ps at the `bc_data` pins; top WNS -41.2 ps from the `drain_ready` input, both routed and extracted | `tile-l2-repair`, `top-balanced` in [runs](runs/index.rst) |
+| Hold at FF | no violation | Tile -7.6 ps, on the `bc_data` pins only; top -13.7 ps in the sprite setup pipeline, both routed and extracted | `tile-l2-repair`, `top-balanced` |
+| Size | about 400,000 placed cells | 690,607 routed (16 x 39,743 tile, 54,719 top, without fill) | `tile-l2-repair`, `top-balanced` |
 | Lanes per tile | 2 to 4 | 2, nearest the planned size | [lanes sizing](runs/lanes_sizing.rst) |
-| Tile utilization | 58% final | 51.5% routed | `tile-l2-eco` |
-| Channels between tiles | 12 um at most | 10.26 um | `top-place`, `top-east` |
-| Skew on `clk_core` | 100 ps | 160 ps across the spine's registers after the trial tree, not yet measured flat | `top-trial-1` |
-| SLVT share | 25% at most | 1.4% tile (own check on the final tile), 0.2% top after global route | `tile-l2-eco`, `top-east` |
-| Static IR drop | 1.0% tile, 1.5% top | tile passes sign-off's `ir`; top not measured | `tile-l2-eco` |
+| Tile utilization | 58% final | 51.5% routed | `tile-l2-repair` |
+| Channels between tiles | 12 um at most | 10.26 um | `top-place`, `top-balanced` |
+| Skew on `clk_core` | 100 ps | 104.8 ps at SS and 79.0 ps at FF over 69,464 registers of the top and all tiles, flat on the final netlists | `top-balanced`, [own checks](runs/own_checks.rst) |
+| SLVT share | 25% at most | 1.4% tile, 0.2% top, both on the final databases | `tile-l2-repair`, `top-balanced` |
+| Static IR drop | 1.0% tile, 1.5% top | both pass sign-off's `ir` | `tile-l2-repair`, `top-balanced` |
 | Conflict stalls, portrait workload | 15% of issue cycles at most | 0.000% | bench `test=workload` |
-| Broadcast latency | 3 cycles at most, equal for all tiles | 2 register stages in all 16 tiles, counted on the globally routed top netlist | [own checks](runs/own_checks.rst) |
-| Stall latency | 3 cycles at most after the check | edge h+3 suppressed in all 16 tiles, counted on the globally routed top netlist | [own checks](runs/own_checks.rst) |
-| Scan chains | 4 in each tile, 16 at the top | tile flushed on its final netlist; 16 top chains of 4,347 and 4,348 flops flushed on the globally routed netlist | [own checks](runs/own_checks.rst) |
+| Broadcast latency | 3 cycles at most, equal for all tiles | 2 register stages in all 16 tiles, counted on the final top netlist | [own checks](runs/own_checks.rst) |
+| Stall latency | 3 cycles at most after the check | edge h+3 suppressed in all 16 tiles, counted on the final top netlist | [own checks](runs/own_checks.rst) |
+| Scan chains | 4 in each tile, 16 at the top | tile flushed on its final netlist; 16 top chains of 4,347 and 4,348 flops flushed on the final flat netlist | [own checks](runs/own_checks.rst) |
 
 ## RTL freeze
 
