@@ -1,5 +1,5 @@
-Top: balanced clock tree, routed and signed off
-===============================================
+Top: balanced clock tree, routed, full sign-off run
+==================================================
 
 Run ``top-balanced`` builds the top again from its RTL on the views of run
 ``tile-l2-repair``, with every fix that :doc:`top_signoff` called for. It is
@@ -143,10 +143,24 @@ Sign-off
        pins
    * - electrical
      - open, slew up to 370.6 ps (limit 320) on 23 to 29 pins a corner
-   * - drc, levels, record
-     - not finished when this record was written
+   * - drc
+     - pass, on 471 of the die's 2,352 windows that the command samples
+   * - levels
+     - fail in the full run, since the tile's GDS had been streamed again
+       after the tile's own run; open after the tile's run was repeated on
+       that GDS, as the tile is open on slack
+   * - goals
+     - pass
+   * - record
+     - 16 figures written to ``runs/signoff.csv``
 
-lvs, ir and equiv, which failed on run top-east, now pass. The clock-pin
+The verdict of the full run was::
+
+   SIGNOFF FAIL globeflower_hbs (not signed off): 26 passed; failed: levels; open: slack, clocks, electrical; not applicable: frozen, antenna, faults, record
+
+lvs, ir, equiv and drc, which failed on run top-east, now pass. The drc
+check reports 212,593 markers in 14 rules that it does not judge, since stock
+blocks break them too. The clock-pin
 slew got worse (213 pins against 39), so the 35 um leaf clusters did not cure
 it. The slew misses on signal pins remain because this run skipped the ECO
 round, whose ``repair_design`` on the extracted wires cleared the same kind

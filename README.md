@@ -9,9 +9,9 @@ global stall. Each finished bin leaves on a 256-bit stream to the compositor.
 The block is built in ASAP7 for 1.06 GHz (943 ps) at SS, 0.63 V, 100 C, with
 hold at FF.
 
-![Top level after global routing (run top-east), unchanged by detailed routing: placement density of the top's cells in the spine, the channels and the 30 um east margin, around the sixteen splat_tile copies](doc/images/top_route_global.png)
+![Routed top level (run top-balanced): placement density of the top's cells in the spine, the channels and the 30 um east margin, around the sixteen splat_tile copies](doc/images/top_final.png)
 
-![Routed splat_tile (run tile-l2-eco), 102.06 um square](doc/images/tile_final.png)
+![Routed splat_tile (run tile-l2-repair), 102.06 um square](doc/images/tile_final.png)
 
 The block is **not signed off**. The tile is routed, streamed to GDS and
 taken through the full sign-off run (run `tile-l2-repair`), which passes
@@ -19,8 +19,10 @@ every check but slack: setup misses by 4.9 ps at SS and hold by 7.6 ps at FF,
 all at the `bc_data` pins. The top is scan-stitched into sixteen chains, has
 both clock trees balanced against the tiles, and is routed with no router
 violation, filled and streamed to GDS with the tile's layout (run
-`top-balanced`, without the ECO round). `signoff/pending` lists every miss
-measured so far, with its figure.
+`top-balanced`, without the ECO round). Its full sign-off passes 26 checks,
+lvs, drc and ir among them, and leaves slack, clock-pin slew, port skew and
+signal slew open: setup misses by 41.2 ps at SS and hold by 13.7 ps at FF.
+`signoff/pending` lists every miss with its figure.
 
 ## Targets and results
 
