@@ -147,8 +147,8 @@ Sign-off
      - pass, on 471 of the die's 2,352 windows that the command samples
    * - levels
      - fail in the full run, since the tile's GDS had been streamed again
-       after the tile's own run; open after the tile's run was repeated on
-       that GDS, as the tile is open on slack
+       after the tile's own run; open in ``--only levels`` after the tile's
+       full run was repeated on that GDS (SIGNOFF OPEN, slack alone)
    * - goals
      - pass
    * - record
