@@ -169,6 +169,16 @@ estimated from placement. Area is the standard-cell area without fill.
      - 283 after 11 passes
      - see the record
      - :doc:`top_trunk`, :doc:`top_clock_tree`
+   * - clock-only-a, clock-only-b
+     - ``globeflower_hbs``, the 440 ruled clock nets of run top-trunk alone
+     - First detailed-routing pass
+     - not timed
+     - not timed
+     - not timed
+     - 0
+     - 1,542 and 1,086 (Rect Only 319 and 0 on M4 and M5)
+     - not placed anew
+     - :doc:`top_rect_only`
 
 The bench runs under ``signoff run signoff/globeflower_hbs.toml --only
 lock,design,bench,mutants,coverage``. On the RTL with the two-register drain
