@@ -159,6 +159,16 @@ estimated from placement. Area is the standard-cell area without fill.
      - 0
      - 5,138 (routed)
      - :doc:`splat_tile_58`
+   * - tile-eco-chain
+     - ``splat_tile``, 58% utilization, incremental ECO and threshold swaps
+     - Routed, ECO, swaps, GDS, full sign-off: SIGNOFF PASS
+     - +2.8
+     - 0
+     - +3.5
+     - 0
+     - 0
+     - 5,138 (routed)
+     - :doc:`splat_tile_eco_chain`
    * - top-trunk
      - ``globeflower_hbs``, designed ``clk_core`` trunk, new drain stage
      - Global routing; detailed routing stalled near 290 markers

@@ -23,11 +23,11 @@ splat_tile,core_area_um2,8828.48
 splat_tile,die_area_um2,9239.05
 splat_tile,excepted_endpoints,1244
 splat_tile,exceptions,4
-splat_tile,hold_slack_ns,-0.000754
+splat_tile,hold_slack_ns,0.003477
 splat_tile,max_delays_ns,0.943
 splat_tile,period_ns,0.943
-splat_tile,power_mw,5.17176
-splat_tile,setup_slack_ns,-0.00132
+splat_tile,power_mw,5.17487
+splat_tile,setup_slack_ns,0.002842
 splat_tile,synth_cells,35459
 splat_tile,timed_endpoints,15192
-splat_tile,wire_length_um,175610
+splat_tile,wire_length_um,176462
