@@ -85,6 +85,15 @@ are in ``runs/signoff.csv``::
 
    SIGNOFF PASS splat_tile: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
 
+A run with the release bars (``signoff run signoff/splat_tile.toml -j 4
+--release``) on the same build, where an open item fails and the figures
+must lie within 2% of ``runs/signoff.csv``, passes too::
+
+   SIGNOFF PASS splat_tile: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+
+Both runs were made in the working checkout on the build of this run, not
+from a clean checkout.
+
 What was not checked
 --------------------
 
