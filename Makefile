@@ -192,17 +192,25 @@ $(TILE_DIR)/final.odb $(TILE_DIR)/final.def $(TILE_DIR)/final.v &: $(TILE_DIR)/f
 	  $(OPENROAD) -log $(TILE_DIR)/finish.log flow/finish.tcl
 
 # Extract and time each corner in a session of its own
-$(TILE_DIR)/final_%.spef: $(TILE_DIR)/final.odb $(TILE_SDC) flow/setup.tcl flow/report.tcl flow/final_timing.tcl
-	$(tile_env) INPUT=$< CORNER=$* LIBS="$(corner_libs_$*)" \
+$(TILE_DIR)/final_%.stamp: $(TILE_DIR)/final.odb $(TILE_SDC) flow/setup.tcl flow/report.tcl flow/final_timing.tcl FORCE
+	@$(stamp) $(corner_libs_$*)
+.PRECIOUS: $(TILE_DIR)/final_%.stamp
+$(TILE_DIR)/final_%.spef: $(TILE_DIR)/final_%.stamp
+	$(tile_env) INPUT=$(TILE_DIR)/final.odb CORNER=$* LIBS="$(corner_libs_$*)" \
 	  $(OPENROAD) -log $(TILE_DIR)/final_$*.log flow/final_timing.tcl
 
 # Stream the GDS with the kit's layer map and cell layouts
-$(TILE_DIR)/final.gds: $(TILE_DIR)/final.def flow/gds.py
-	DESIGN=$(TILE) INPUT=$< OUTPUT=$@ klayout -b -r flow/gds.py > $(TILE_DIR)/gds.log
+# The GDS carries its streaming date, so it is streamed again only when its inputs' content changes, never on a newer script date alone. A new GDS voids the tile's sign-off run, on which the top's levels check relies.
+$(TILE_DIR)/gds.stamp: $(TILE_DIR)/final.def flow/gds.py FORCE
+	@$(stamp)
+$(TILE_DIR)/final.gds: $(TILE_DIR)/gds.stamp
+	DESIGN=$(TILE) INPUT=$(TILE_DIR)/final.def OUTPUT=$@ klayout -b -r flow/gds.py > $(TILE_DIR)/gds.log
 
 # Save a picture of the routed tile
-$(TILE_DIR)/final.png: $(TILE_DIR)/final.odb flow/image.tcl
-	INPUT=$< OUTPUT=$@ $(OPENROAD_GUI) -log $(TILE_DIR)/final_image.log flow/image.tcl
+$(TILE_DIR)/image.stamp: $(TILE_DIR)/final.odb flow/image.tcl FORCE
+	@$(stamp)
+$(TILE_DIR)/final.png: $(TILE_DIR)/image.stamp
+	INPUT=$(TILE_DIR)/final.odb OUTPUT=$@ $(OPENROAD_GUI) -log $(TILE_DIR)/final_image.log flow/image.tcl
 
 # ---------------------------------------------------------------------------
 # Top and continuous integration

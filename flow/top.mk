@@ -185,18 +185,25 @@ $(TOP_DIR)/final.odb $(TOP_DIR)/final.def $(TOP_DIR)/final.v &: $(TOP_DIR)/final
 	  $(OPENROAD) -log $(TOP_DIR)/finish.log flow/finish.tcl
 
 # Extract and time each corner in a session of its own
-$(TOP_DIR)/final_%.spef: $(TOP_DIR)/final.odb $(TILE_VIEWS)/$(TILE)_%.lib $(TOP_SDC) flow/setup.tcl flow/report.tcl flow/final_timing.tcl
-	$(top_env) INPUT=$< CORNER=$* LIBS="$(corner_libs_$*) $(TILE_VIEWS)/$(TILE)_$*.lib" \
+$(TOP_DIR)/final_%.stamp: $(TOP_DIR)/final.odb $(TILE_VIEWS)/$(TILE)_%.lib $(TOP_SDC) flow/setup.tcl flow/report.tcl flow/final_timing.tcl FORCE
+	@$(stamp) $(corner_libs_$*)
+.PRECIOUS: $(TOP_DIR)/final_%.stamp
+$(TOP_DIR)/final_%.spef: $(TOP_DIR)/final_%.stamp
+	$(top_env) INPUT=$(TOP_DIR)/final.odb CORNER=$* LIBS="$(corner_libs_$*) $(TILE_VIEWS)/$(TILE)_$*.lib" \
 	  $(OPENROAD) -log $(TOP_DIR)/final_$*.log flow/final_timing.tcl
 
 # Stream the GDS with the tile's own layout
-$(TOP_DIR)/final.gds: $(TOP_DIR)/final.def $(TILE_LEF) $(TILE_DIR)/final.gds flow/gds.py
-	DESIGN=$(TOP) INPUT=$< OUTPUT=$@ MACRO_LEFS=$(TILE_LEF) MACRO_GDS=$(TILE_DIR)/final.gds MACRO_COUNT=16 \
+$(TOP_DIR)/gds.stamp: $(TOP_DIR)/final.def $(TILE_LEF) $(TILE_DIR)/final.gds flow/gds.py FORCE
+	@$(stamp)
+$(TOP_DIR)/final.gds: $(TOP_DIR)/gds.stamp
+	DESIGN=$(TOP) INPUT=$(TOP_DIR)/final.def OUTPUT=$@ MACRO_LEFS=$(TILE_LEF) MACRO_GDS=$(TILE_DIR)/final.gds MACRO_COUNT=16 \
 	  klayout -b -r flow/gds.py > $(TOP_DIR)/gds.log
 
 # Save a picture of the routed top
-$(TOP_DIR)/final.png: $(TOP_DIR)/final.odb flow/top/image_top.tcl
-	INPUT=$< OUTPUT=$@ $(OPENROAD_GUI) -log $(TOP_DIR)/final_image.log flow/top/image_top.tcl
+$(TOP_DIR)/image.stamp: $(TOP_DIR)/final.odb flow/top/image_top.tcl FORCE
+	@$(stamp)
+$(TOP_DIR)/final.png: $(TOP_DIR)/image.stamp
+	INPUT=$(TOP_DIR)/final.odb OUTPUT=$@ $(OPENROAD_GUI) -log $(TOP_DIR)/final_image.log flow/top/image_top.tcl
 
 # Write the hand-off abstract and one timing model per corner
 # The abstract blocks M1 to M6 whole and keeps the shapes of M7 to M9, so that the kept M7 tracks stay open for the image bus.
