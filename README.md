@@ -15,35 +15,24 @@ hold at FF.
 
 The block is **not signed off**, and no release has been tagged.
 
-The tile (run `tile-58`, commit `9e4a83e`) is built at the specification's
-58% utilization on a 96.12 um outline, 9,239 um2 against its 9,300 um2 goal.
-Its full sign-off run gives SIGNOFF OPEN with 26 checks passing and only
-slack open: setup misses by 1.3 ps at SS on four operand registers and hold
-by 0.8 ps at FF on one scan path.
+The tile is signed off. Run `tile-eco-chain` (flow of commit `55f32a4`)
+builds it at the specification's 58% utilization on a 96.12 um outline,
+9,239 um2 against its 9,300 um2 goal, and its full sign-off run gives
+**SIGNOFF PASS** with 27 checks, at +2.8 ps of setup at SS and +3.5 ps of
+hold at FF. A run with the release bars on the same build passes too
+([runs/splat_tile_eco_chain.rst](runs/splat_tile_eco_chain.rst)).
 
-The top (run `top-trunk`, same commit) is built on that tile's views, with
-the designed `clk_core` trunk and H-tree and the new drain output stage. It
-reached global routing at +2.6 ps of setup at SS and -0.5 ps of hold at FF
-with no overflow, but its detailed routing stalled near 290 markers after
-eleven passes, so the top has no routed database, GDS or sign-off run from
-this commit. Its outline, 455.3 x 462.8 um, misses the 210,000 um2 goal by
-716 um2. [runs/top_trunk.rst](runs/top_trunk.rst) gives the figures and the
-next run's changes.
+The top (run `top-narrow-trunk`, commit `4baf6aa`) is built on that tile's
+views with the designed `clk_core` trunk. Its detailed routing now ends with
+no violation after eight passes in 1 h 48 min, since the trunk's wide rule
+no longer meets the kit's Rect Only rule on M4 and M5
+([runs/top_rect_only.rst](runs/top_rect_only.rst)). Its outline,
+453.3 x 464.9 um, misses the 210,000 um2 goal by 771 um2, since the narrower
+east margin made the spine two rows taller.
+[runs/top_narrow_trunk.rst](runs/top_narrow_trunk.rst) gives the figures.
 
 `signoff/pending` lists every miss with its figure, cause and the attempts
 made.
-
-## Changes since these runs
-
-The runs above were made at commit `9e4a83e`. The flow has since changed in
-ways that no full run has yet taken, so `make` redoes both levels from their
-ECO or earlier stages. The tile's ECO now routes only the nets that its
-repair changed, and a threshold-swap stage follows it. The top keeps the
-non-default rule off the last hop into each tile's clock pin, and its east
-margin is 28 um, which brings the outline under 210,000 um2. The broadcast
-pins keep their 14 ps minimum input delay in the shift mode too. Both levels
-finish their clock stage through one procedure, and the top synthesizes with
-`flow/synth.tcl` directly.
 
 ## Targets and results
 
