@@ -179,6 +179,16 @@ estimated from placement. Area is the standard-cell area without fill.
      - 283 after 11 passes
      - see the record
      - :doc:`top_trunk`, :doc:`top_clock_tree`
+   * - top-narrow-trunk
+     - ``globeflower_hbs``, trunk rule at own width on M4 and M5, threshold-swap ECO
+     - Routed, GDS, full sign-off: SIGNOFF FAIL (drc, slack, clocks, electrical, goals)
+     - +8.9
+     - 0
+     - -4.6
+     - 0
+     - 0 in routing, 6 M6.W.3 at sign-off
+     - 8,297 (top cells)
+     - :doc:`top_narrow_trunk`
    * - clock-only-a, clock-only-b
      - ``globeflower_hbs``, the 440 ruled clock nets of run top-trunk alone
      - First detailed-routing pass

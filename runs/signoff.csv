@@ -1,20 +1,23 @@
 name,figure,value
 globeflower_hbs,bench_passes,9236
+globeflower_hbs,bench_passes_stress,672
 globeflower_hbs,bench_stall_pct,0
+globeflower_hbs,bench_stall_pct_stress,38.393
 globeflower_hbs,bench_stalled_cycles,0
-globeflower_hbs,cell_area_um2,8315.37
-globeflower_hbs,core_area_um2,228852
-globeflower_hbs,die_area_um2,230923
-globeflower_hbs,excepted_endpoints,226
+globeflower_hbs,bench_stalled_cycles_stress,258
+globeflower_hbs,cell_area_um2,8296.56
+globeflower_hbs,core_area_um2,208792
+globeflower_hbs,die_area_um2,210771
+globeflower_hbs,excepted_endpoints,224
 globeflower_hbs,exceptions,10
-globeflower_hbs,hold_slack_ns,-0.013658
-globeflower_hbs,max_delays_ns,24.5762
+globeflower_hbs,hold_slack_ns,-0.004625
+globeflower_hbs,max_delays_ns,24.2435
 globeflower_hbs,period_ns,0.943
-globeflower_hbs,power_mw,8.49239
-globeflower_hbs,setup_slack_ns,-0.041248
-globeflower_hbs,synth_cells,44753
-globeflower_hbs,timed_endpoints,55740
-globeflower_hbs,wire_length_um,719251
+globeflower_hbs,power_mw,90.0514
+globeflower_hbs,setup_slack_ns,0.00893
+globeflower_hbs,synth_cells,45554
+globeflower_hbs,timed_endpoints,56918
+globeflower_hbs,wire_length_um,702230
 splat_tile,bench_passes,9236
 splat_tile,bench_stall_pct,0
 splat_tile,bench_stalled_cycles,0

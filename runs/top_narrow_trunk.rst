@@ -83,3 +83,73 @@ hold on the extracted wires and routes only the nets that it changed::
 The router's first attempt stopped on a pin without an access point
 (``u_depth_sorter.g_bank[0].g_slot[12].payload_q[13]/D``), and the stage
 destroyed that net's wires and routed again, as it was written to.
+
+The repair ECO's second attempt left 2,170 markers after its first pass over
+the whole die, and about 1,930 after 80% of its second pass, each pass 25
+min on 12 threads. It was stopped there, since it would not have finished
+within the session, and the top was signed off on its threshold-swap ECO
+alone (``TOP_ECO=swap``, the default), whose final database was already
+written. The cause of the ECO's markers was not read.
+
+Sign-off
+--------
+
+.. list-table:: Top after routing, SS setup and FF hold, 5% derate
+   :header-rows: 1
+
+   * - Stage
+     - WNS / hold (ps)
+   * - Clock tree and repair
+     - +12.3 / +7.1
+   * - Global route and repair
+     - -1.1 / +2.8
+   * - Routed, extracted
+     - -47.6 / -4.6
+   * - After the threshold swaps (36 cells)
+     - +8.9 / -4.6
+   * - Sign-off
+     - +8.9 / -4.6
+
+``signoff run signoff/globeflower_hbs.toml -j 8 --record`` gives::
+
+   SIGNOFF FAIL globeflower_hbs (not signed off): 24 passed; failed: drc, levels; open: slack, clocks, electrical, goals
+
+.. list-table:: Checks that did not pass
+   :header-rows: 1
+
+   * - Check
+     - Figure
+     - Cause
+   * - ``slack``
+     - hold -4.6 ps at FF, 2 endpoints
+     - Scan path from the sprite setup into the depth sorter, left by the missing repair ECO
+   * - ``electrical``
+     - slew 576.9 ps at FF on 80 pins, 87 at SS
+     - One placement buffer's net across the spine, left by the missing repair ECO
+   * - ``clocks``
+     - port skew 54.1 ps against 47.2 ps, clock-pin slew 91.0 ps at TT on 155 pins
+     - Drain FIFO leaves below tap 7, one sprite setup port register
+   * - ``drc``
+     - 6 markers of M6.W.3
+     - Double-width trunk wires on M6, now at their own width
+   * - ``goals``
+     - 210,771 um2 against 210,000 um2
+     - Spine snapped to 35.64 um
+   * - ``levels``
+     - Only the stale pending row, since the tile's run passes
+     - Row removed
+
+Setup, LVS, routing, IR, power, crossings, gate-level simulation, equivalence
+and mutants pass. The own checks on the same netlists pass the broadcast and
+stall latencies and their slack at SS and FF (``checks/latency.tcl``), the
+broadcast hold promise in all 16 copies (at least 14.1 ps), the tile ties,
+SLVT share and M7 keep-out. They fail on the flat skew at SS (136.7 ps
+against 100 ps), flat hold at FF (-4.6 ps) and the tile's final utilization
+(58.2% against at most 58%).
+
+What was not run
+----------------
+
+The repair ECO did not finish. The views (``make views``), their checks, the
+top scan shift and the integration figures were not run on this top, and
+the deck checked 433 of the die's 2,162 windows.

@@ -515,15 +515,15 @@ proc build_clock_trunk {} {
   return $clk_nets
 }
 
-# Give designed nets a wide, spaced rule
-# The tree builder gives its own root nets double spacing already. These nets run up to 130 um, so they take double width on M6 and M7, where their long runs lie.
-# Keep M4 and M5 at their own width. Every metal of the kit is RECTONLY, and double-width wires there met vias and pins in shapes that the detailed router could not make rectangular (run top-trunk stalled at 283 markers, 264 of them Rect Only on M4 and M5).
+# Give designed nets a spaced rule
+# The tree builder gives its own root nets double spacing already, and these nets up to 130 um long take the same.
+# Keep every layer at its own width. Every metal of the kit is RECTONLY, and double-width wires on M4 and M5 stalled run top-trunk's detailed routing at 283 markers. On M6 a double-width vertical wire breaks M6.W.3, no even multiple of the minimum width (6 markers in run top-narrow-trunk's sign-off).
 proc assign_trunk_rule {} {
   set tech [[ord::get_db] getTech]
   set rules {}
-  foreach {layer factor} {M4 1 M5 1 M6 2 M7 2} {
+  foreach layer {M4 M5 M6 M7} {
     set tech_layer [$tech findLayer $layer]
-    lappend rules $layer [::trunk::um [expr {$factor * [$tech_layer getWidth]}]]
+    lappend rules $layer [::trunk::um [$tech_layer getWidth]]
   }
   set spacing {}
   foreach layer {M4 M5 M6 M7} {
