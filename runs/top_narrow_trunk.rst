@@ -140,7 +140,7 @@ Sign-off
      - Row removed
 
 Setup, LVS, routing, IR, power, crossings, gate-level simulation, equivalence
-and mutants pass. The own checks on the same netlists pass the broadcast and
+and mutants pass. The own checks on the same netlists pass the top scan shift through all 16 chains, the broadcast and
 stall latencies and their slack at SS and FF (``checks/latency.tcl``), the
 broadcast hold promise in all 16 copies (at least 14.1 ps), the tile ties,
 SLVT share and M7 keep-out. They fail on the flat skew at SS (136.7 ps
@@ -150,6 +150,5 @@ against 100 ps), flat hold at FF (-4.6 ps) and the tile's final utilization
 What was not run
 ----------------
 
-The repair ECO did not finish. The views (``make views``), their checks, the
-top scan shift and the integration figures were not run on this top, and
+The repair ECO did not finish. The views (``make views``), their checks and the integration figures were not run on this top, and
 the deck checked 433 of the die's 2,162 windows.

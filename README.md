@@ -9,7 +9,7 @@ global stall. Each finished bin leaves on a 256-bit stream to the compositor.
 The block is built in ASAP7 for 1.06 GHz (943 ps) at SS, 0.63 V, 100 C, with
 hold at FF.
 
-![Routed top level (run top-balanced, before the 58% tile): placement density of the top's cells in the spine, the channels and the east margin, around the sixteen splat_tile copies](doc/images/top_final.png)
+![Routed top level (run top-narrow-trunk): the top's cells in the spine, the channels and the east margin, around the sixteen splat_tile copies](doc/images/top_final.png)
 
 ## Status
 
@@ -23,13 +23,19 @@ hold at FF. A run with the release bars on the same build passes too
 ([runs/splat_tile_eco_chain.rst](runs/splat_tile_eco_chain.rst)).
 
 The top (run `top-narrow-trunk`, commit `4baf6aa`) is built on that tile's
-views with the designed `clk_core` trunk. Its detailed routing now ends with
-no violation after eight passes in 1 h 48 min, since the trunk's wide rule
-no longer meets the kit's Rect Only rule on M4 and M5
-([runs/top_rect_only.rst](runs/top_rect_only.rst)). Its outline,
-453.3 x 464.9 um, misses the 210,000 um2 goal by 771 um2, since the narrower
-east margin made the spine two rows taller.
-[runs/top_narrow_trunk.rst](runs/top_narrow_trunk.rst) gives the figures.
+views with the designed `clk_core` trunk. Its detailed routing ends with no
+violation ([runs/top_rect_only.rst](runs/top_rect_only.rst)), and setup
+passes at +8.9 ps at SS. Its full sign-off run gives **SIGNOFF FAIL**: the
+deck finds 6 M6.W.3 markers on the trunk's double-width M6 wires, hold
+misses by 4.6 ps at FF on 2 endpoints, 87 pins miss the slew limit on one
+net, 155 clock pins miss the clock slew limit, one port register misses port
+skew, and the outline, 453.3 x 464.9 um, misses the 210,000 um2 goal by
+771 um2. The repair ECO, which would mend the hold and slew misses, was
+stopped in its routing. [runs/top_narrow_trunk.rst](runs/top_narrow_trunk.rst)
+gives the figures.
+
+After that run, the trunk rule keeps every layer at its own width with
+double spacing. No run has taken that change yet.
 
 `signoff/pending` lists every miss with its figure, cause and the attempts
 made.
@@ -38,21 +44,21 @@ made.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock at SS | 943 ps | Tile WNS -1.3 ps on four operand registers, routed and extracted; top +2.6 ps at global routing | `tile-58`, `top-trunk` in [runs](runs/index.rst) |
-| Hold at FF | no violation | Tile -0.8 ps on one scan path, routed and extracted; top -0.5 ps at global routing | `tile-58`, `top-trunk` |
-| Size | about 400,000 placed cells | 688,324 (16 x 39,760 tile routed, 52,164 top at global routing, without fill) | `tile-58`, `top-trunk` |
+| Core clock at SS | 943 ps | Tile +2.8 ps, top +8.9 ps, routed, extracted and signed off | `tile-eco-chain`, `top-narrow-trunk` in [runs](runs/index.rst) |
+| Hold at FF | no violation | Tile +3.5 ps; top -4.6 ps on 2 scan endpoints | `tile-eco-chain`, `top-narrow-trunk` |
+| Size | about 400,000 placed cells | 689,346 (16 x 39,760 tile, 53,186 top, without fill) | `tile-eco-chain`, `top-narrow-trunk` |
 | Lanes per tile | 2 to 4 | 2, nearest the planned size | [lanes sizing](runs/lanes_sizing.rst) |
-| Tile utilization | 58% final | 58% routed (5,138 um2 of cells in an 8,828 um2 core) | `tile-58` |
-| Tile outline | 9,300 um2 at most | 9,239 um2, 96.12 um square | `tile-58` |
-| Top outline | 210,000 um2 at most | 210,716 um2, 455.3 x 462.8 um | `top-trunk` |
-| Channels between tiles | 12 um at most | 10.26 um between columns, 11.88 um between rows | `top-trunk` |
-| Skew on `clk_core` | 100 ps | 82.1 ps at SS and 60.2 ps at FF on a placed trial top with the designed tree; 104.8 ps at SS on the routed `top-balanced` | [clock tree](runs/top_clock_tree.rst), `top-balanced` |
-| SLVT share | 25% at most | 2.1% tile, 0.2% top at global routing | `tile-58`, `top-trunk` |
-| Static IR drop | 1.0% tile, 1.5% top | tile passes sign-off's `ir` | `tile-58` |
+| Tile utilization | 58% final | 58.2% routed (5,138 um2 of cells in an 8,828 um2 core) | `tile-eco-chain` |
+| Tile outline | 9,300 um2 at most | 9,239 um2, 96.12 um square | `tile-eco-chain` |
+| Top outline | 210,000 um2 at most | 210,771 um2, 453.3 x 464.9 um | `top-narrow-trunk` |
+| Channels between tiles | 12 um at most | 10.15 um between columns, 11.88 um between rows | `top-narrow-trunk` |
+| Skew on `clk_core` | 100 ps | 136.7 ps at SS, 91.2 ps at FF, flat on the final netlists | `top-narrow-trunk` |
+| SLVT share | 25% at most | 2.2% tile, 0.1% top | `tile-eco-chain`, `top-narrow-trunk` |
+| Static IR drop | 1.0% tile, 1.5% top | both pass sign-off's `ir` | `tile-eco-chain`, `top-narrow-trunk` |
 | Conflict stalls, portrait workload | 15% of issue cycles at most | 0.000%; 38.4% in the directed stress case, where two lanes cap it at 50% | bench `test=workload`, `test=stress`, [stall stress](runs/stall_stress.rst) |
-| Broadcast latency | 3 cycles at most, equal for all tiles | 2 register stages in all 16 tiles, counted on the final top netlist of `top-balanced` | [own checks](runs/own_checks.rst) |
-| Stall latency | 3 cycles at most after the check | edge h+3 suppressed in all 16 tiles, counted on the final top netlist of `top-balanced` | [own checks](runs/own_checks.rst) |
-| Scan chains | 4 in each tile, 16 at the top | 16 top chains flushed on the final flat netlist of `top-balanced` | [own checks](runs/own_checks.rst) |
+| Broadcast latency | 3 cycles at most, equal for all tiles | 2 register stages in all 16 tiles, slack positive at SS and FF | `top-narrow-trunk`, [own checks](runs/own_checks.rst) |
+| Stall latency | 3 cycles at most after the check | edge h+3 suppressed in all 16 tiles, slack positive at SS and FF | `top-narrow-trunk`, [own checks](runs/own_checks.rst) |
+| Scan chains | 4 in each tile, 16 at the top | 16 top chains of 4,365 to 4,366 flops flushed on the final flat netlist | `top-narrow-trunk`, [own checks](runs/own_checks.rst) |
 
 ## RTL freeze
 
