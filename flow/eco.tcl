@@ -185,6 +185,52 @@ foreach net [$block getNets] {
 }
 eco_step "$changed nets changed, wires of $destroyed destroyed"
 
+# Destroy the wires of the new cells' neighbours
+# A new cell can take the access points of a pin beside it, and the router then stops with DRT-1231 on a net that was not touched. With NEIGHBOR_HALO set, every net on a cell within that many microns of a new or resized cell loses its wires too, so that the router plans those pins afresh.
+if {[info exists ::env(NEIGHBOR_HALO)]} {
+  set halo [ord::microns_to_dbu $::env(NEIGHBOR_HALO)]
+  set edited {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $cells_before $name] || [[$inst getMaster] getName] ne [lindex [dict get $cells_before $name] 0]} {
+      lappend edited [$inst getBBox]
+    }
+  }
+  set boxes {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getType] eq "BLOCK"} {
+      continue
+    }
+    set other [$inst getBBox]
+    lappend boxes [list $inst [$other xMin] [$other yMin] [$other xMax] [$other yMax]]
+  }
+  set neighbours 0
+  foreach box $edited {
+    set x0 [expr {[$box xMin] - $halo}]
+    set y0 [expr {[$box yMin] - $halo}]
+    set x1 [expr {[$box xMax] + $halo}]
+    set y1 [expr {[$box yMax] + $halo}]
+    foreach entry $boxes {
+      lassign $entry inst ox0 oy0 ox1 oy1
+      if {$ox1 < $x0 || $ox0 > $x1 || $oy1 < $y0 || $oy0 > $y1} {
+        continue
+      }
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
+          continue
+        }
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+          odb::dbWire_destroy $wire
+          incr neighbours
+        }
+      }
+    }
+  }
+  eco_step "wires of $neighbours neighbouring nets destroyed within $::env(NEIGHBOR_HALO) um of [llength $edited] edited cells"
+}
+
 # Close the incremental global route
 # The router also drops the wires of nets that it marked dirty, so the count of unrouted nets is taken again.
 set unrouted_before_grt [llength [unrouted_nets]]

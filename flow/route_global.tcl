@@ -29,6 +29,12 @@ global_route -congestion_iterations 100 -verbose \
 # The incremental router stopped with GRT-0228 (an edge's usage wrapped to 65535) after repair removed buffers, so the repaired placement is routed afresh.
 estimate_parasitics -global_routing
 report_stage route_global_before_repair
+
+# Repair slew and capacitance on the routed estimate
+# Only a level with misses repairs here, so a level whose routes meet the limits keeps its result. The top's placement buffer net6128 read 458 ps against the 320 ps limit here in run top-narrow-trunk, with 58 loads over 52 x 28 um.
+if {[sta::max_slew_violation_count] > 0 || [sta::max_capacitance_violation_count] > 0} {
+  repair_design
+}
 repair_stage_timing $::env(SETUP_MARGIN) $::env(HOLD_MARGIN)
 detailed_placement
 check_placement -verbose

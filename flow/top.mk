@@ -27,6 +27,8 @@ TOP_ECO_HOLD_MARGIN = 5
 # The repair round's detailed routing still passes over the whole die, over an hour at the top, so the swap round is the default.
 TOP_ECO ?= swap
 TOP_SWAP_SETUP_MARGIN = 5
+# The repair round of run top-narrow-trunk stopped on DRT-1231 at a pin beside a new hold buffer, so the nets of cells within 0.6 um of each new cell are routed again too.
+TOP_ECO_NEIGHBOR_HALO = 0.6
 top_swap_input = $(if $(filter repair,$(TOP_ECO)),$(TOP_DIR)/eco.odb,$(TOP_DIR)/route.odb)
 top_finish_input = $(if $(filter none,$(TOP_ECO)),$(TOP_DIR)/route.odb,$(TOP_DIR)/eco_swap.odb)
 TOP_ROUTING_LAYERS = M2-M7
@@ -162,10 +164,10 @@ $(TOP_DIR)/route.odb: $(TOP_DIR)/route.stamp
 
 # Repair the last misses on the extracted wires and route the changed nets again
 $(TOP_DIR)/eco.stamp: $(TOP_DIR)/route.odb $(TILE_LIB_SS) $(TILE_LIB_FF) $(TOP_SDC) flow/libraries.tcl flow/top/libraries_top.tcl flow/setup.tcl flow/report.tcl flow/repair.tcl flow/eco.tcl FORCE
-	@$(stamp) $(KIT) $(TOP_ECO_SETUP_MARGIN) $(TOP_ECO_HOLD_MARGIN) $(TOP_ROUTE_ITERATIONS) $(TOP_ROUTING_LAYERS) $(TOP_CLOCK_LAYERS) $(TOP_LAYER_ADJUSTMENTS) $(TOP_ROUTE_THREADS)
+	@$(stamp) $(KIT) $(TOP_ECO_SETUP_MARGIN) $(TOP_ECO_HOLD_MARGIN) $(TOP_ECO_NEIGHBOR_HALO) $(TOP_ROUTE_ITERATIONS) $(TOP_ROUTING_LAYERS) $(TOP_CLOCK_LAYERS) $(TOP_LAYER_ADJUSTMENTS) $(TOP_ROUTE_THREADS)
 $(TOP_DIR)/eco.odb: $(TOP_DIR)/eco.stamp
 	$(top_env) $(top_tile_env) $(top_route_env) INPUT=$(TOP_DIR)/route.odb OUTPUT=$@ ROUTE_ITERATIONS=$(TOP_ROUTE_ITERATIONS) \
-	  SETUP_MARGIN=$(TOP_ECO_SETUP_MARGIN) HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN) \
+	  SETUP_MARGIN=$(TOP_ECO_SETUP_MARGIN) HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN) NEIGHBOR_HALO=$(TOP_ECO_NEIGHBOR_HALO) \
 	  openroad -no_init -no_splash -exit -threads $(TOP_ROUTE_THREADS) -log $(TOP_DIR)/eco.log flow/eco.tcl
 
 # Swap thresholds on the extracted wires, then replay the swaps onto the routed database

@@ -37,12 +37,15 @@ sources.VDD = [
   ["M9", 20.836, 163.396],
   ["M9", 20.836, 168.676],
   ["M9", 20.836, 173.956],
+  ["M9", 10.276, 210.916],
   ["M9", 10.276, 216.196],
   ["M9", 10.276, 221.476],
   ["M9", 10.276, 226.756],
+  ["M9", 15.556, 210.916],
   ["M9", 15.556, 216.196],
   ["M9", 15.556, 221.476],
   ["M9", 15.556, 226.756],
+  ["M9", 20.836, 210.916],
   ["M9", 20.836, 216.196],
   ["M9", 20.836, 221.476],
   ["M9", 20.836, 226.756],
@@ -55,15 +58,15 @@ sources.VDD = [
   ["M9", 20.836, 263.716],
   ["M9", 20.836, 268.996],
   ["M9", 20.836, 274.276],
+  ["M9", 10.276, 311.236],
   ["M9", 10.276, 316.516],
   ["M9", 10.276, 321.796],
-  ["M9", 10.276, 327.076],
+  ["M9", 15.556, 311.236],
   ["M9", 15.556, 316.516],
   ["M9", 15.556, 321.796],
-  ["M9", 15.556, 327.076],
+  ["M9", 20.836, 311.236],
   ["M9", 20.836, 316.516],
   ["M9", 20.836, 321.796],
-  ["M9", 20.836, 327.076],
   ["M9", 10.276, 364.036],
   ["M9", 10.276, 369.316],
   ["M9", 10.276, 374.596],
@@ -73,15 +76,15 @@ sources.VDD = [
   ["M9", 20.836, 364.036],
   ["M9", 20.836, 369.316],
   ["M9", 20.836, 374.596],
+  ["M9", 10.276, 411.556],
   ["M9", 10.276, 416.836],
   ["M9", 10.276, 422.116],
-  ["M9", 10.276, 427.396],
+  ["M9", 15.556, 411.556],
   ["M9", 15.556, 416.836],
   ["M9", 15.556, 422.116],
-  ["M9", 15.556, 427.396],
+  ["M9", 20.836, 411.556],
   ["M9", 20.836, 416.836],
   ["M9", 20.836, 422.116],
-  ["M9", 20.836, 427.396],
   ["M9", 57.796, 15.556],
   ["M9", 57.796, 20.836],
   ["M9", 57.796, 26.116],
@@ -118,12 +121,15 @@ sources.VDD = [
   ["M9", 68.356, 163.396],
   ["M9", 68.356, 168.676],
   ["M9", 68.356, 173.956],
+  ["M9", 57.796, 210.916],
   ["M9", 57.796, 216.196],
   ["M9", 57.796, 221.476],
   ["M9", 57.796, 226.756],
+  ["M9", 63.076, 210.916],
   ["M9", 63.076, 216.196],
   ["M9", 63.076, 221.476],
   ["M9", 63.076, 226.756],
+  ["M9", 68.356, 210.916],
   ["M9", 68.356, 216.196],
   ["M9", 68.356, 221.476],
   ["M9", 68.356, 226.756],
@@ -136,15 +142,15 @@ sources.VDD = [
   ["M9", 68.356, 263.716],
   ["M9", 68.356, 268.996],
   ["M9", 68.356, 274.276],
+  ["M9", 57.796, 311.236],
   ["M9", 57.796, 316.516],
   ["M9", 57.796, 321.796],
-  ["M9", 57.796, 327.076],
+  ["M9", 63.076, 311.236],
   ["M9", 63.076, 316.516],
   ["M9", 63.076, 321.796],
-  ["M9", 63.076, 327.076],
+  ["M9", 68.356, 311.236],
   ["M9", 68.356, 316.516],
   ["M9", 68.356, 321.796],
-  ["M9", 68.356, 327.076],
   ["M9", 57.796, 364.036],
   ["M9", 57.796, 369.316],
   ["M9", 57.796, 374.596],
@@ -154,15 +160,15 @@ sources.VDD = [
   ["M9", 68.356, 364.036],
   ["M9", 68.356, 369.316],
   ["M9", 68.356, 374.596],
+  ["M9", 57.796, 411.556],
   ["M9", 57.796, 416.836],
   ["M9", 57.796, 422.116],
-  ["M9", 57.796, 427.396],
+  ["M9", 63.076, 411.556],
   ["M9", 63.076, 416.836],
   ["M9", 63.076, 422.116],
-  ["M9", 63.076, 427.396],
+  ["M9", 68.356, 411.556],
   ["M9", 68.356, 416.836],
   ["M9", 68.356, 422.116],
-  ["M9", 68.356, 427.396],
   ["M9", 110.596, 15.556],
   ["M9", 110.596, 20.836],
   ["M9", 110.596, 26.116],
@@ -199,12 +205,15 @@ sources.VDD = [
   ["M9", 121.156, 163.396],
   ["M9", 121.156, 168.676],
   ["M9", 121.156, 173.956],
+  ["M9", 110.596, 210.916],
   ["M9", 110.596, 216.196],
   ["M9", 110.596, 221.476],
   ["M9", 110.596, 226.756],
+  ["M9", 115.876, 210.916],
   ["M9", 115.876, 216.196],
   ["M9", 115.876, 221.476],
   ["M9", 115.876, 226.756],
+  ["M9", 121.156, 210.916],
   ["M9", 121.156, 216.196],
   ["M9", 121.156, 221.476],
   ["M9", 121.156, 226.756],
@@ -217,15 +226,15 @@ sources.VDD = [
   ["M9", 121.156, 263.716],
   ["M9", 121.156, 268.996],
   ["M9", 121.156, 274.276],
+  ["M9", 110.596, 311.236],
   ["M9", 110.596, 316.516],
   ["M9", 110.596, 321.796],
-  ["M9", 110.596, 327.076],
+  ["M9", 115.876, 311.236],
   ["M9", 115.876, 316.516],
   ["M9", 115.876, 321.796],
-  ["M9", 115.876, 327.076],
+  ["M9", 121.156, 311.236],
   ["M9", 121.156, 316.516],
   ["M9", 121.156, 321.796],
-  ["M9", 121.156, 327.076],
   ["M9", 110.596, 364.036],
   ["M9", 110.596, 369.316],
   ["M9", 110.596, 374.596],
@@ -235,15 +244,15 @@ sources.VDD = [
   ["M9", 121.156, 364.036],
   ["M9", 121.156, 369.316],
   ["M9", 121.156, 374.596],
+  ["M9", 110.596, 411.556],
   ["M9", 110.596, 416.836],
   ["M9", 110.596, 422.116],
-  ["M9", 110.596, 427.396],
+  ["M9", 115.876, 411.556],
   ["M9", 115.876, 416.836],
   ["M9", 115.876, 422.116],
-  ["M9", 115.876, 427.396],
+  ["M9", 121.156, 411.556],
   ["M9", 121.156, 416.836],
   ["M9", 121.156, 422.116],
-  ["M9", 121.156, 427.396],
   ["M9", 158.116, 15.556],
   ["M9", 158.116, 20.836],
   ["M9", 158.116, 26.116],
@@ -280,12 +289,15 @@ sources.VDD = [
   ["M9", 168.676, 163.396],
   ["M9", 168.676, 168.676],
   ["M9", 168.676, 173.956],
+  ["M9", 158.116, 210.916],
   ["M9", 158.116, 216.196],
   ["M9", 158.116, 221.476],
   ["M9", 158.116, 226.756],
+  ["M9", 163.396, 210.916],
   ["M9", 163.396, 216.196],
   ["M9", 163.396, 221.476],
   ["M9", 163.396, 226.756],
+  ["M9", 168.676, 210.916],
   ["M9", 168.676, 216.196],
   ["M9", 168.676, 221.476],
   ["M9", 168.676, 226.756],
@@ -298,15 +310,15 @@ sources.VDD = [
   ["M9", 168.676, 263.716],
   ["M9", 168.676, 268.996],
   ["M9", 168.676, 274.276],
+  ["M9", 158.116, 311.236],
   ["M9", 158.116, 316.516],
   ["M9", 158.116, 321.796],
-  ["M9", 158.116, 327.076],
+  ["M9", 163.396, 311.236],
   ["M9", 163.396, 316.516],
   ["M9", 163.396, 321.796],
-  ["M9", 163.396, 327.076],
+  ["M9", 168.676, 311.236],
   ["M9", 168.676, 316.516],
   ["M9", 168.676, 321.796],
-  ["M9", 168.676, 327.076],
   ["M9", 158.116, 364.036],
   ["M9", 158.116, 369.316],
   ["M9", 158.116, 374.596],
@@ -316,15 +328,15 @@ sources.VDD = [
   ["M9", 168.676, 364.036],
   ["M9", 168.676, 369.316],
   ["M9", 168.676, 374.596],
+  ["M9", 158.116, 411.556],
   ["M9", 158.116, 416.836],
   ["M9", 158.116, 422.116],
-  ["M9", 158.116, 427.396],
+  ["M9", 163.396, 411.556],
   ["M9", 163.396, 416.836],
   ["M9", 163.396, 422.116],
-  ["M9", 163.396, 427.396],
+  ["M9", 168.676, 411.556],
   ["M9", 168.676, 416.836],
   ["M9", 168.676, 422.116],
-  ["M9", 168.676, 427.396],
   ["M9", 210.916, 15.556],
   ["M9", 210.916, 20.836],
   ["M9", 210.916, 26.116],
@@ -361,12 +373,15 @@ sources.VDD = [
   ["M9", 221.476, 163.396],
   ["M9", 221.476, 168.676],
   ["M9", 221.476, 173.956],
+  ["M9", 210.916, 210.916],
   ["M9", 210.916, 216.196],
   ["M9", 210.916, 221.476],
   ["M9", 210.916, 226.756],
+  ["M9", 216.196, 210.916],
   ["M9", 216.196, 216.196],
   ["M9", 216.196, 221.476],
   ["M9", 216.196, 226.756],
+  ["M9", 221.476, 210.916],
   ["M9", 221.476, 216.196],
   ["M9", 221.476, 221.476],
   ["M9", 221.476, 226.756],
@@ -379,15 +394,15 @@ sources.VDD = [
   ["M9", 221.476, 263.716],
   ["M9", 221.476, 268.996],
   ["M9", 221.476, 274.276],
+  ["M9", 210.916, 311.236],
   ["M9", 210.916, 316.516],
   ["M9", 210.916, 321.796],
-  ["M9", 210.916, 327.076],
+  ["M9", 216.196, 311.236],
   ["M9", 216.196, 316.516],
   ["M9", 216.196, 321.796],
-  ["M9", 216.196, 327.076],
+  ["M9", 221.476, 311.236],
   ["M9", 221.476, 316.516],
   ["M9", 221.476, 321.796],
-  ["M9", 221.476, 327.076],
   ["M9", 210.916, 364.036],
   ["M9", 210.916, 369.316],
   ["M9", 210.916, 374.596],
@@ -397,15 +412,15 @@ sources.VDD = [
   ["M9", 221.476, 364.036],
   ["M9", 221.476, 369.316],
   ["M9", 221.476, 374.596],
+  ["M9", 210.916, 411.556],
   ["M9", 210.916, 416.836],
   ["M9", 210.916, 422.116],
-  ["M9", 210.916, 427.396],
+  ["M9", 216.196, 411.556],
   ["M9", 216.196, 416.836],
   ["M9", 216.196, 422.116],
-  ["M9", 216.196, 427.396],
+  ["M9", 221.476, 411.556],
   ["M9", 221.476, 416.836],
   ["M9", 221.476, 422.116],
-  ["M9", 221.476, 427.396],
   ["M9", 258.436, 15.556],
   ["M9", 258.436, 20.836],
   ["M9", 258.436, 26.116],
@@ -442,12 +457,15 @@ sources.VDD = [
   ["M9", 268.996, 163.396],
   ["M9", 268.996, 168.676],
   ["M9", 268.996, 173.956],
+  ["M9", 258.436, 210.916],
   ["M9", 258.436, 216.196],
   ["M9", 258.436, 221.476],
   ["M9", 258.436, 226.756],
+  ["M9", 263.716, 210.916],
   ["M9", 263.716, 216.196],
   ["M9", 263.716, 221.476],
   ["M9", 263.716, 226.756],
+  ["M9", 268.996, 210.916],
   ["M9", 268.996, 216.196],
   ["M9", 268.996, 221.476],
   ["M9", 268.996, 226.756],
@@ -460,15 +478,15 @@ sources.VDD = [
   ["M9", 268.996, 263.716],
   ["M9", 268.996, 268.996],
   ["M9", 268.996, 274.276],
+  ["M9", 258.436, 311.236],
   ["M9", 258.436, 316.516],
   ["M9", 258.436, 321.796],
-  ["M9", 258.436, 327.076],
+  ["M9", 263.716, 311.236],
   ["M9", 263.716, 316.516],
   ["M9", 263.716, 321.796],
-  ["M9", 263.716, 327.076],
+  ["M9", 268.996, 311.236],
   ["M9", 268.996, 316.516],
   ["M9", 268.996, 321.796],
-  ["M9", 268.996, 327.076],
   ["M9", 258.436, 364.036],
   ["M9", 258.436, 369.316],
   ["M9", 258.436, 374.596],
@@ -478,15 +496,15 @@ sources.VDD = [
   ["M9", 268.996, 364.036],
   ["M9", 268.996, 369.316],
   ["M9", 268.996, 374.596],
+  ["M9", 258.436, 411.556],
   ["M9", 258.436, 416.836],
   ["M9", 258.436, 422.116],
-  ["M9", 258.436, 427.396],
+  ["M9", 263.716, 411.556],
   ["M9", 263.716, 416.836],
   ["M9", 263.716, 422.116],
-  ["M9", 263.716, 427.396],
+  ["M9", 268.996, 411.556],
   ["M9", 268.996, 416.836],
   ["M9", 268.996, 422.116],
-  ["M9", 268.996, 427.396],
   ["M9", 311.236, 15.556],
   ["M9", 311.236, 20.836],
   ["M9", 311.236, 26.116],
@@ -523,12 +541,15 @@ sources.VDD = [
   ["M9", 321.796, 163.396],
   ["M9", 321.796, 168.676],
   ["M9", 321.796, 173.956],
+  ["M9", 311.236, 210.916],
   ["M9", 311.236, 216.196],
   ["M9", 311.236, 221.476],
   ["M9", 311.236, 226.756],
+  ["M9", 316.516, 210.916],
   ["M9", 316.516, 216.196],
   ["M9", 316.516, 221.476],
   ["M9", 316.516, 226.756],
+  ["M9", 321.796, 210.916],
   ["M9", 321.796, 216.196],
   ["M9", 321.796, 221.476],
   ["M9", 321.796, 226.756],
@@ -541,15 +562,15 @@ sources.VDD = [
   ["M9", 321.796, 263.716],
   ["M9", 321.796, 268.996],
   ["M9", 321.796, 274.276],
+  ["M9", 311.236, 311.236],
   ["M9", 311.236, 316.516],
   ["M9", 311.236, 321.796],
-  ["M9", 311.236, 327.076],
+  ["M9", 316.516, 311.236],
   ["M9", 316.516, 316.516],
   ["M9", 316.516, 321.796],
-  ["M9", 316.516, 327.076],
+  ["M9", 321.796, 311.236],
   ["M9", 321.796, 316.516],
   ["M9", 321.796, 321.796],
-  ["M9", 321.796, 327.076],
   ["M9", 311.236, 364.036],
   ["M9", 311.236, 369.316],
   ["M9", 311.236, 374.596],
@@ -559,15 +580,15 @@ sources.VDD = [
   ["M9", 321.796, 364.036],
   ["M9", 321.796, 369.316],
   ["M9", 321.796, 374.596],
+  ["M9", 311.236, 411.556],
   ["M9", 311.236, 416.836],
   ["M9", 311.236, 422.116],
-  ["M9", 311.236, 427.396],
+  ["M9", 316.516, 411.556],
   ["M9", 316.516, 416.836],
   ["M9", 316.516, 422.116],
-  ["M9", 316.516, 427.396],
+  ["M9", 321.796, 411.556],
   ["M9", 321.796, 416.836],
   ["M9", 321.796, 422.116],
-  ["M9", 321.796, 427.396],
   ["M9", 358.756, 15.556],
   ["M9", 358.756, 20.836],
   ["M9", 358.756, 26.116],
@@ -604,12 +625,15 @@ sources.VDD = [
   ["M9", 369.316, 163.396],
   ["M9", 369.316, 168.676],
   ["M9", 369.316, 173.956],
+  ["M9", 358.756, 210.916],
   ["M9", 358.756, 216.196],
   ["M9", 358.756, 221.476],
   ["M9", 358.756, 226.756],
+  ["M9", 364.036, 210.916],
   ["M9", 364.036, 216.196],
   ["M9", 364.036, 221.476],
   ["M9", 364.036, 226.756],
+  ["M9", 369.316, 210.916],
   ["M9", 369.316, 216.196],
   ["M9", 369.316, 221.476],
   ["M9", 369.316, 226.756],
@@ -622,15 +646,15 @@ sources.VDD = [
   ["M9", 369.316, 263.716],
   ["M9", 369.316, 268.996],
   ["M9", 369.316, 274.276],
+  ["M9", 358.756, 311.236],
   ["M9", 358.756, 316.516],
   ["M9", 358.756, 321.796],
-  ["M9", 358.756, 327.076],
+  ["M9", 364.036, 311.236],
   ["M9", 364.036, 316.516],
   ["M9", 364.036, 321.796],
-  ["M9", 364.036, 327.076],
+  ["M9", 369.316, 311.236],
   ["M9", 369.316, 316.516],
   ["M9", 369.316, 321.796],
-  ["M9", 369.316, 327.076],
   ["M9", 358.756, 364.036],
   ["M9", 358.756, 369.316],
   ["M9", 358.756, 374.596],
@@ -640,15 +664,15 @@ sources.VDD = [
   ["M9", 369.316, 364.036],
   ["M9", 369.316, 369.316],
   ["M9", 369.316, 374.596],
+  ["M9", 358.756, 411.556],
   ["M9", 358.756, 416.836],
   ["M9", 358.756, 422.116],
-  ["M9", 358.756, 427.396],
+  ["M9", 364.036, 411.556],
   ["M9", 364.036, 416.836],
   ["M9", 364.036, 422.116],
-  ["M9", 364.036, 427.396],
+  ["M9", 369.316, 411.556],
   ["M9", 369.316, 416.836],
   ["M9", 369.316, 422.116],
-  ["M9", 369.316, 427.396],
   ["M9", 406.276, 15.556],
   ["M9", 406.276, 20.836],
   ["M9", 406.276, 26.116],
@@ -697,15 +721,19 @@ sources.VDD = [
   ["M9", 422.116, 163.396],
   ["M9", 422.116, 168.676],
   ["M9", 422.116, 173.956],
+  ["M9", 406.276, 210.916],
   ["M9", 406.276, 216.196],
   ["M9", 406.276, 221.476],
   ["M9", 406.276, 226.756],
+  ["M9", 411.556, 210.916],
   ["M9", 411.556, 216.196],
   ["M9", 411.556, 221.476],
   ["M9", 411.556, 226.756],
+  ["M9", 416.836, 210.916],
   ["M9", 416.836, 216.196],
   ["M9", 416.836, 221.476],
   ["M9", 416.836, 226.756],
+  ["M9", 422.116, 210.916],
   ["M9", 422.116, 216.196],
   ["M9", 422.116, 221.476],
   ["M9", 422.116, 226.756],
@@ -721,18 +749,18 @@ sources.VDD = [
   ["M9", 422.116, 263.716],
   ["M9", 422.116, 268.996],
   ["M9", 422.116, 274.276],
+  ["M9", 406.276, 311.236],
   ["M9", 406.276, 316.516],
   ["M9", 406.276, 321.796],
-  ["M9", 406.276, 327.076],
+  ["M9", 411.556, 311.236],
   ["M9", 411.556, 316.516],
   ["M9", 411.556, 321.796],
-  ["M9", 411.556, 327.076],
+  ["M9", 416.836, 311.236],
   ["M9", 416.836, 316.516],
   ["M9", 416.836, 321.796],
-  ["M9", 416.836, 327.076],
+  ["M9", 422.116, 311.236],
   ["M9", 422.116, 316.516],
   ["M9", 422.116, 321.796],
-  ["M9", 422.116, 327.076],
   ["M9", 406.276, 364.036],
   ["M9", 406.276, 369.316],
   ["M9", 406.276, 374.596],
@@ -745,18 +773,18 @@ sources.VDD = [
   ["M9", 422.116, 364.036],
   ["M9", 422.116, 369.316],
   ["M9", 422.116, 374.596],
+  ["M9", 406.276, 411.556],
   ["M9", 406.276, 416.836],
   ["M9", 406.276, 422.116],
-  ["M9", 406.276, 427.396],
+  ["M9", 411.556, 411.556],
   ["M9", 411.556, 416.836],
   ["M9", 411.556, 422.116],
-  ["M9", 411.556, 427.396],
+  ["M9", 416.836, 411.556],
   ["M9", 416.836, 416.836],
   ["M9", 416.836, 422.116],
-  ["M9", 416.836, 427.396],
+  ["M9", 422.116, 411.556],
   ["M9", 422.116, 416.836],
   ["M9", 422.116, 422.116],
-  ["M9", 422.116, 427.396],
 ]
 sources.VSS = [
   ["M9", 34.036, 39.316],
@@ -768,15 +796,15 @@ sources.VSS = [
   ["M9", 44.596, 39.316],
   ["M9", 44.596, 44.596],
   ["M9", 44.596, 49.876],
+  ["M9", 34.036, 86.836],
   ["M9", 34.036, 92.116],
   ["M9", 34.036, 97.396],
-  ["M9", 34.036, 102.676],
+  ["M9", 39.316, 86.836],
   ["M9", 39.316, 92.116],
   ["M9", 39.316, 97.396],
-  ["M9", 39.316, 102.676],
+  ["M9", 44.596, 86.836],
   ["M9", 44.596, 92.116],
   ["M9", 44.596, 97.396],
-  ["M9", 44.596, 102.676],
   ["M9", 34.036, 139.636],
   ["M9", 34.036, 144.916],
   ["M9", 34.036, 150.196],
@@ -849,15 +877,15 @@ sources.VSS = [
   ["M9", 92.116, 39.316],
   ["M9", 92.116, 44.596],
   ["M9", 92.116, 49.876],
+  ["M9", 81.556, 86.836],
   ["M9", 81.556, 92.116],
   ["M9", 81.556, 97.396],
-  ["M9", 81.556, 102.676],
+  ["M9", 86.836, 86.836],
   ["M9", 86.836, 92.116],
   ["M9", 86.836, 97.396],
-  ["M9", 86.836, 102.676],
+  ["M9", 92.116, 86.836],
   ["M9", 92.116, 92.116],
   ["M9", 92.116, 97.396],
-  ["M9", 92.116, 102.676],
   ["M9", 81.556, 139.636],
   ["M9", 81.556, 144.916],
   ["M9", 81.556, 150.196],
@@ -930,15 +958,15 @@ sources.VSS = [
   ["M9", 144.916, 39.316],
   ["M9", 144.916, 44.596],
   ["M9", 144.916, 49.876],
+  ["M9", 134.356, 86.836],
   ["M9", 134.356, 92.116],
   ["M9", 134.356, 97.396],
-  ["M9", 134.356, 102.676],
+  ["M9", 139.636, 86.836],
   ["M9", 139.636, 92.116],
   ["M9", 139.636, 97.396],
-  ["M9", 139.636, 102.676],
+  ["M9", 144.916, 86.836],
   ["M9", 144.916, 92.116],
   ["M9", 144.916, 97.396],
-  ["M9", 144.916, 102.676],
   ["M9", 134.356, 139.636],
   ["M9", 134.356, 144.916],
   ["M9", 134.356, 150.196],
@@ -1011,15 +1039,15 @@ sources.VSS = [
   ["M9", 192.436, 39.316],
   ["M9", 192.436, 44.596],
   ["M9", 192.436, 49.876],
+  ["M9", 181.876, 86.836],
   ["M9", 181.876, 92.116],
   ["M9", 181.876, 97.396],
-  ["M9", 181.876, 102.676],
+  ["M9", 187.156, 86.836],
   ["M9", 187.156, 92.116],
   ["M9", 187.156, 97.396],
-  ["M9", 187.156, 102.676],
+  ["M9", 192.436, 86.836],
   ["M9", 192.436, 92.116],
   ["M9", 192.436, 97.396],
-  ["M9", 192.436, 102.676],
   ["M9", 181.876, 139.636],
   ["M9", 181.876, 144.916],
   ["M9", 181.876, 150.196],
@@ -1092,15 +1120,15 @@ sources.VSS = [
   ["M9", 245.236, 39.316],
   ["M9", 245.236, 44.596],
   ["M9", 245.236, 49.876],
+  ["M9", 234.676, 86.836],
   ["M9", 234.676, 92.116],
   ["M9", 234.676, 97.396],
-  ["M9", 234.676, 102.676],
+  ["M9", 239.956, 86.836],
   ["M9", 239.956, 92.116],
   ["M9", 239.956, 97.396],
-  ["M9", 239.956, 102.676],
+  ["M9", 245.236, 86.836],
   ["M9", 245.236, 92.116],
   ["M9", 245.236, 97.396],
-  ["M9", 245.236, 102.676],
   ["M9", 234.676, 139.636],
   ["M9", 234.676, 144.916],
   ["M9", 234.676, 150.196],
@@ -1173,15 +1201,15 @@ sources.VSS = [
   ["M9", 292.756, 39.316],
   ["M9", 292.756, 44.596],
   ["M9", 292.756, 49.876],
+  ["M9", 282.196, 86.836],
   ["M9", 282.196, 92.116],
   ["M9", 282.196, 97.396],
-  ["M9", 282.196, 102.676],
+  ["M9", 287.476, 86.836],
   ["M9", 287.476, 92.116],
   ["M9", 287.476, 97.396],
-  ["M9", 287.476, 102.676],
+  ["M9", 292.756, 86.836],
   ["M9", 292.756, 92.116],
   ["M9", 292.756, 97.396],
-  ["M9", 292.756, 102.676],
   ["M9", 282.196, 139.636],
   ["M9", 282.196, 144.916],
   ["M9", 282.196, 150.196],
@@ -1254,15 +1282,15 @@ sources.VSS = [
   ["M9", 345.556, 39.316],
   ["M9", 345.556, 44.596],
   ["M9", 345.556, 49.876],
+  ["M9", 334.996, 86.836],
   ["M9", 334.996, 92.116],
   ["M9", 334.996, 97.396],
-  ["M9", 334.996, 102.676],
+  ["M9", 340.276, 86.836],
   ["M9", 340.276, 92.116],
   ["M9", 340.276, 97.396],
-  ["M9", 340.276, 102.676],
+  ["M9", 345.556, 86.836],
   ["M9", 345.556, 92.116],
   ["M9", 345.556, 97.396],
-  ["M9", 345.556, 102.676],
   ["M9", 334.996, 139.636],
   ["M9", 334.996, 144.916],
   ["M9", 334.996, 150.196],
@@ -1335,15 +1363,15 @@ sources.VSS = [
   ["M9", 393.076, 39.316],
   ["M9", 393.076, 44.596],
   ["M9", 393.076, 49.876],
+  ["M9", 382.516, 86.836],
   ["M9", 382.516, 92.116],
   ["M9", 382.516, 97.396],
-  ["M9", 382.516, 102.676],
+  ["M9", 387.796, 86.836],
   ["M9", 387.796, 92.116],
   ["M9", 387.796, 97.396],
-  ["M9", 387.796, 102.676],
+  ["M9", 393.076, 86.836],
   ["M9", 393.076, 92.116],
   ["M9", 393.076, 97.396],
-  ["M9", 393.076, 102.676],
   ["M9", 382.516, 139.636],
   ["M9", 382.516, 144.916],
   ["M9", 382.516, 150.196],
@@ -1416,15 +1444,15 @@ sources.VSS = [
   ["M9", 445.876, 39.316],
   ["M9", 445.876, 44.596],
   ["M9", 445.876, 49.876],
+  ["M9", 435.316, 86.836],
   ["M9", 435.316, 92.116],
   ["M9", 435.316, 97.396],
-  ["M9", 435.316, 102.676],
+  ["M9", 440.596, 86.836],
   ["M9", 440.596, 92.116],
   ["M9", 440.596, 97.396],
-  ["M9", 440.596, 102.676],
+  ["M9", 445.876, 86.836],
   ["M9", 445.876, 92.116],
   ["M9", 445.876, 97.396],
-  ["M9", 445.876, 102.676],
   ["M9", 435.316, 139.636],
   ["M9", 435.316, 144.916],
   ["M9", 435.316, 150.196],

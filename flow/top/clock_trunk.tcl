@@ -787,7 +787,7 @@ proc balance_trunk {insertion} {
 }
 
 # Upsize the drivers of clock nets whose sinks see a slow edge
-# The flow times SS and FF only, so the TT limit of 60 ps is held as 75 ps at SS, which the kit's SS to TT slew ratio of about 1.3 covers.
+# The flow times SS and FF only, so the caller holds the TT limit of 60 ps as a lower limit at SS.
 proc repair_clock_slew {limit_ps} {
   set larger {
     BUFx2_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L
@@ -831,4 +831,130 @@ proc repair_clock_slew {limit_ps} {
       break
     }
   }
+}
+
+# Split clock nets whose sinks spread too far for one driver
+# The stock builder's H-tree can stop with one leaf buffer driving sinks over 190 um, which no upsizing brings under the slew limit. Each such net gets one buffer per group of nearby sinks, found by k-means on the sink locations.
+proc split_clock_leaves {limit_ps span_um} {
+  if {![info exists ::trunk::split_count]} {
+    set ::trunk::split_count 0
+  }
+  ::trunk::update
+
+  # Collect the nets of slow clock pins
+  set nets [dict create]
+  foreach pin [sta::all_registers -clock_pins] {
+    if {[get_property $pin slew_max] <= $limit_ps} {
+      continue
+    }
+    lassign [sta::sta_to_db_pin $pin] iterm bterm
+    if {$iterm eq "NULL" || $iterm eq ""} {
+      continue
+    }
+    set net [$iterm getNet]
+    dict set nets [$net getName] $net
+  }
+
+  # Group each wide net's sinks and drive each group from its centre
+  set split 0
+  set added 0
+  dict for {name net} $nets {
+    set loads {}
+    set points {}
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        lappend loads $iterm
+        lappend points [::trunk::pin_xy $iterm]
+      } elseif {[$iterm isOutputSignal]} {
+        set driver $iterm
+      }
+    }
+    if {[llength $loads] < 2 || $driver eq ""} {
+      continue
+    }
+    set xs [lmap point $points {lindex $point 0}]
+    set ys [lmap point $points {lindex $point 1}]
+    set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    set span [expr {$width + $height}]
+
+    # Drive a compact group from its centre when its driver stands far off
+    # Legalization can leave a leaf buffer 60 um from sinks that lie within 20 um of each other in a channel between tiles.
+    lassign [::trunk::pin_xy $driver] dx dy
+    set reach [expr {abs($dx - [tcl::mathop::+ {*}$xs] / [llength $xs]) + abs($dy - [tcl::mathop::+ {*}$ys] / [llength $ys])}]
+    if {$span <= $span_um && $reach <= $span_um / 2} {
+      continue
+    }
+    set groups [expr {max(1, min([llength $loads] / 2, int(ceil($span / $span_um))))}]
+
+    # Seed the centres along the longer side
+    set axis [expr {$width >= $height ? 0 : 1}]
+    set order [lsort -real -indices [lmap point $points {lindex $point $axis}]]
+    set centres {}
+    for {set group 0} {$group < $groups} {incr group} {
+      set index [lindex $order [expr {int(($group + 0.5) * [llength $order] / $groups)}]]
+      lappend centres [lindex $points $index]
+    }
+
+    # Refine the groups
+    for {set round 0} {$round < 12} {incr round} {
+      set members [lrepeat $groups {}]
+      set index 0
+      foreach point $points {
+        lassign $point x y
+        set best 0
+        set best_distance 1e12
+        set group 0
+        foreach centre $centres {
+          lassign $centre cx cy
+          set distance [expr {abs($x - $cx) + abs($y - $cy)}]
+          if {$distance < $best_distance} {
+            set best $group
+            set best_distance $distance
+          }
+          incr group
+        }
+        lset members $best [concat [lindex $members $best] $index]
+        incr index
+      }
+      set moved_centres {}
+      set group 0
+      foreach group_members $members {
+        if {![llength $group_members]} {
+          lappend moved_centres [lindex $centres $group]
+        } else {
+          set sx 0.0
+          set sy 0.0
+          foreach index $group_members {
+            lassign [lindex $points $index] x y
+            set sx [expr {$sx + $x}]
+            set sy [expr {$sy + $y}]
+          }
+          set count [llength $group_members]
+          lappend moved_centres [list [expr {$sx / $count}] [expr {$sy / $count}]]
+        }
+        incr group
+      }
+      set centres $moved_centres
+    }
+
+    # Insert one buffer a group
+    set group 0
+    foreach group_members $members {
+      if {[llength $group_members]} {
+        lassign [lindex $centres $group] cx cy
+        while {[[ord::get_db_block] findInst clktrunk_split_[incr ::trunk::split_count]] ne "NULL"} {}
+        set output [::trunk::add_buffer split_$::trunk::split_count $::trunk::group_cell $cx $cy $net 0]
+        foreach index $group_members {
+          ::trunk::move_load [lindex $loads $index] $output
+        }
+        incr added
+      }
+      incr group
+    }
+    incr split
+    puts [format "trunk: split %s, %d sinks over %.1f x %.1f um, %.1f um from their driver, into %d groups" $name [llength $loads] $width $height $reach $groups]
+  }
+  puts "trunk: split $split clock nets over $limit_ps ps at SS with $added buffers"
 }

@@ -29,13 +29,19 @@ set ::clock_tree_built 1
 read_constraints $::env(SDC)
 check_constraints
 
+# Split the wide leaves
+# The builder left leaves of 30 sinks over 72 um in the drain FIFO, which reached 91 ps at TT on routed wires in run top-narrow-trunk, and clusters of 10 sinks within 25 um left one of 13 sinks over 193 um. Nets over 45 ps are split, since a net just under the limit here can pass it once its neighbours are split.
+split_clock_leaves 45.0 40.0
+
 # Upsize slow clock drivers
-repair_clock_slew 75.0
+# The TT limit of 60 ps is held as 55 ps at SS on the placement estimate. Routed wires of run top-narrow-trunk read 1.44 times the estimate at SS, and TT read 1/1.155 of SS.
+repair_clock_slew 55.0
 
 # Offset the trees and give each tap load its ladder level
 # The tile's insertion delay comes from its slow view at run time, since a placed tile's view differs from a routed one's.
 balance_trunk [::balance::tile_insertion $::env(TILE_LIB_SS)]
-repair_clock_slew 75.0
+repair_clock_slew 55.0
+split_clock_leaves 55.0 40.0
 detailed_placement
 estimate_parasitics -placement
 report_stage cts_tree

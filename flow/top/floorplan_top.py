@@ -165,7 +165,7 @@ horizontal_tracks = set(block.findTrackGrid(horizontal_layer).getGridY())
 
 # Snap a tile onto the site and row grid with its pins on track
 # A mirrored tile needs a row offset of its own to put its pins on track. Valid rows repeat only every few microns, so a tile that would pass its limit takes the nearest valid row below instead.
-def snap_tile(x, y, orientation, y_limit=None):
+def snap_tile(x, y, orientation, y_limit=None, nearest=False):
     x = snap_up(x, site_width)
     local_y = pin_y if orientation == "R0" else tile_height - pin_y
     for step in range(64):
@@ -179,6 +179,8 @@ def snap_tile(x, y, orientation, y_limit=None):
     valid = [row for row in rows if row + local_y in horizontal_tracks]
     if not valid:
         raise SystemExit("no row puts the tile's pins on track")
+    if nearest:
+        return x, min(valid, key=lambda row: (abs(row - y), row))
     above = [row for row in valid if row >= y and (y_limit is None or row <= y_limit)]
     y = min(above) if above else max(row for row in valid if row < y)
     return x, y
@@ -198,7 +200,9 @@ _, row_y[3] = snap_tile(0, channel, "MX")
 row_above_3 = row_y[3] + tile_height
 _, row_y[2] = snap_tile(0, row_above_3 + channel, "MX", row_above_3 + max_channel)
 spine_bottom = row_y[2] + tile_height
-_, row_y[1] = snap_tile(0, spine_bottom + spine_height, "R0")
+# Take the valid row nearest to the estimate
+# Valid rows for row 1 repeat every 2.16 um. Run top-narrow-trunk took the next one above its 33.75 um estimate, 35.64 um, and its spine ended at 41.7% utilization against the 55% planned, so the row below the estimate serves as well.
+_, row_y[1] = snap_tile(0, spine_bottom + spine_height, "R0", nearest=True)
 spine_top = row_y[1]
 row_above_1 = row_y[1] + tile_height
 _, row_y[0] = snap_tile(0, row_above_1 + channel, "R0", row_above_1 + max_channel)
