@@ -32,15 +32,53 @@ report_stage route_global_before_repair
 
 # Repair slew and capacitance on the routed estimate
 # Only a level with misses repairs here, so a level whose routes meet the limits keeps its result. The top's placement buffer net6128 read 458 ps against the 320 ps limit here in run top-narrow-trunk, with 58 loads over 52 x 28 um.
-if {[sta::max_slew_violation_count] > 0 || [sta::max_capacitance_violation_count] > 0} {
-  repair_design
+proc repair_routed_design {} {
+  if {[sta::max_slew_violation_count] > 0 || [sta::max_capacitance_violation_count] > 0} {
+    repair_design
+  }
 }
-repair_stage_timing $::env(SETUP_MARGIN) $::env(HOLD_MARGIN)
-detailed_placement
-check_placement -verbose
-global_connect
-global_route -congestion_iterations 100 -verbose \
-  -congestion_report_file $::env(RESULTS)/route_global.congestion.rpt
+
+if {![info exists ::env(INCREMENTAL_REPAIR)]} {
+  repair_routed_design
+  repair_stage_timing $::env(SETUP_MARGIN) $::env(HOLD_MARGIN)
+  detailed_placement
+  check_placement -verbose
+  global_connect
+  global_route -congestion_iterations 100 -verbose \
+    -congestion_report_file $::env(RESULTS)/route_global.congestion.rpt
+} else {
+  # Repair in two incremental rounds that move only new and resized cells
+  # A fresh route of the repaired top moved its clock wires and took hold at FF from +10.0 to -14.9 ps, and an incremental route after a free legalization still left setup at -40.7 ps. Every cell that keeps its master is locked while the new ones are legalized, and a second round repairs what the first route left.
+  foreach round {1 2} {
+    set masters [dict create]
+    foreach inst [[ord::get_db_block] getInsts] {
+      dict set masters [$inst getName] [[$inst getMaster] getName]
+    }
+    global_route -start_incremental
+    repair_routed_design
+    repair_stage_timing $::env(SETUP_MARGIN) $::env(HOLD_MARGIN)
+    set locked {}
+    foreach inst [[ord::get_db_block] getInsts] {
+      set name [$inst getName]
+      set status [$inst getPlacementStatus]
+      if {[dict exists $masters $name] && [dict get $masters $name] eq [[$inst getMaster] getName]
+          && $status ni {FIRM LOCKED COVER}} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst $status
+      }
+    }
+    puts "Repair round $round: [expr {[llength [[ord::get_db_block] getInsts]] - [llength $locked] / 2}] cells free to move"
+    detailed_placement
+    foreach {inst status} $locked {
+      $inst setPlacementStatus $status
+    }
+    check_placement -verbose
+    global_connect
+    global_route -end_incremental -congestion_report_file $::env(RESULTS)/route_global.congestion.rpt
+    estimate_parasitics -global_routing
+    report_stage route_global_round_$round
+  }
+}
 
 # Report the repaired routes
 estimate_parasitics -global_routing

@@ -150,9 +150,9 @@ $(TOP_DIR)/cts.odb: $(TOP_DIR)/cts.stamp
 
 # Route globally and repair on the routed estimate
 $(TOP_DIR)/route_global.stamp: $(TOP_DIR)/cts.odb $(TILE_LIB_SS) $(TILE_LIB_FF) $(TOP_SDC) flow/libraries.tcl flow/top/libraries_top.tcl flow/setup.tcl flow/report.tcl flow/repair.tcl flow/route_global.tcl FORCE
-	@$(stamp) $(KIT) $(TOP_SETUP_MARGIN) $(TOP_HOLD_MARGIN) $(TOP_ROUTING_LAYERS) $(TOP_CLOCK_LAYERS) $(TOP_LAYER_ADJUSTMENTS) $(NUM_THREADS)
+	@$(stamp) $(KIT) $(TOP_SETUP_MARGIN) $(TOP_HOLD_MARGIN) $(TOP_ROUTING_LAYERS) $(TOP_CLOCK_LAYERS) $(TOP_LAYER_ADJUSTMENTS) $(NUM_THREADS) incremental
 $(TOP_DIR)/route_global.odb: $(TOP_DIR)/route_global.stamp
-	$(top_env) $(top_tile_env) $(top_route_env) INPUT=$(TOP_DIR)/cts.odb OUTPUT=$@ SETUP_MARGIN=$(TOP_SETUP_MARGIN) HOLD_MARGIN=$(TOP_HOLD_MARGIN) \
+	$(top_env) $(top_tile_env) $(top_route_env) INPUT=$(TOP_DIR)/cts.odb OUTPUT=$@ SETUP_MARGIN=$(TOP_SETUP_MARGIN) HOLD_MARGIN=$(TOP_HOLD_MARGIN) INCREMENTAL_REPAIR=1 \
 	  $(OPENROAD) -log $(TOP_DIR)/route_global.log flow/route_global.tcl
 
 # Route in detail
