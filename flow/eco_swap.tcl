@@ -30,6 +30,52 @@ set_dont_use {SDF*_ASAP7_75t_SL ICG*_ASAP7_75t_SL}
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -sequence vt_swap
 set_dont_use {*_ASAP7_75t_SL}
 
+# Swap the drivers of slow signal nets
+# A driver's SLVT twin gives a faster edge on the same footprint. Only a level with slew misses on its routed wires swaps here, and clock drivers keep their threshold, since a swap would move the tree's arrivals.
+if {[sta::max_slew_violation_count] > 0} {
+  set slew_report [sta::redirect_string_begin]
+  report_check_types -max_slew -violators
+  set slew_report [sta::redirect_string_end]
+  set drivers [dict create]
+  foreach line [split $slew_report "\n"] {
+    if {![regexp {^(\S+/\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> pin_name]} {
+      continue
+    }
+    set pin [get_pins -quiet $pin_name]
+    if {$pin eq ""} {
+      continue
+    }
+    set net [get_nets -quiet -of_objects $pin]
+    if {$net eq ""} {
+      continue
+    }
+    foreach driver [get_pins -quiet -of_objects $net -filter "direction == output"] {
+      set inst [[sta::sta_to_db_pin $driver] getInst]
+      dict set drivers [$inst getName] $inst
+    }
+  }
+  set slew_swaps 0
+  dict for {name inst} $drivers {
+    set master_name [[$inst getMaster] getName]
+    if {![regexp {^(.*)_ASAP7_75t_L$} $master_name -> base] || [regexp {^(SDF|DFF|ICG|DHL|DLL)} $base]} {
+      continue
+    }
+    set is_clock 0
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} {
+        set is_clock 1
+      }
+    }
+    set twin [[ord::get_db] findMaster ${base}_ASAP7_75t_SL]
+    if {$is_clock || $twin eq "NULL"} {
+      continue
+    }
+    $inst swapMaster $twin
+    incr slew_swaps
+  }
+  puts "eco_swap: $slew_swaps drivers of [dict size $drivers] slow nets swapped to SLVT, [sta::max_slew_violation_count] slew misses left"
+}
+
 # Collect the swaps and stop on any other change
 set swaps {}
 foreach inst [$block getInsts] {

@@ -1,0 +1,143 @@
+Top: spine on the nearest row, split clock leaves, locked repair rounds
+=======================================================================
+
+Run ``top-split-leaves`` builds the top from its RTL on the views of run
+``tile-eco-chain`` (:doc:`splat_tile_eco_chain`), which has SIGNOFF PASS. It
+takes the causes that run ``top-narrow-trunk`` (:doc:`top_narrow_trunk`) left
+open one by one.
+
+.. list-table:: Changes against run top-narrow-trunk
+   :header-rows: 1
+
+   * - Change
+     - Where
+     - Aim
+   * - Spine on the valid row nearest its estimate
+     - ``flow/top/floorplan_top.py``
+     - The 210,000 um2 outline goal
+   * - ``clock_trunk`` rule at each layer's own width with double spacing
+     - ``flow/top/clock_trunk.tcl``
+     - No M6.W.3 marker on the trunk
+   * - Wide and far-driven clock leaves split by k-means groups
+     - ``flow/top/clock_trunk.tcl``, ``flow/top/cts_top.tcl``
+     - Clock-pin slew under 60 ps at TT
+   * - Slew repair at global route where routes miss the limit
+     - ``flow/route_global.tcl``
+     - The 320 ps slew limit on net6128
+   * - Two incremental repair rounds at global route, only new and resized cells legalized
+     - ``flow/route_global.tcl``
+     - Repair that survives the route of its own cells
+   * - Drivers of slow nets swapped to SLVT in the swap ECO
+     - ``flow/eco_swap.tcl``
+     - Slew misses left by detailed routing
+
+Floorplan
+---------
+
+Valid rows for the north tile rows repeat every 2.16 um. The spine's
+estimate stayed at 33.75 um, and the row nearest it gives a 33.48 um spine
+where the last run took the next row above, 35.64 um::
+
+   Spine 33.75 um tall for 55% final utilization
+   Outline 453.330 x 462.780 um, aspect 1.021, spine 214.920 to 248.400 um
+
+The outline is 453.33 x 462.78 um, 209,792 um2, under the 210,000 um2 goal.
+After placement the spine holds 5,417 um2 of cells in 14,256 um2 of rows,
+38.0%, and placement timing is -32.8 ps at SS on estimated wires (-49.7 ps
+in the last run).
+
+Clock tree
+----------
+
+The last run's 155 clock pins over 60 ps at TT sat on drain FIFO leaves of
+30 sinks over 72 um. On the last run's placed tree the same pins read 73 to
+78 ps at SS on estimated wires, and 105 ps on extracted ones, 1.44 times
+more, while TT read 1/1.155 of SS. The stage now holds 55 ps at SS on the
+estimate, where it held 75.
+
+Two trials on the placed top found why the builder's leaves stay long:
+
+.. list-table:: Clock-pin slew at SS on estimated wires after the tree stage
+   :header-rows: 1
+
+   * - Tree
+     - Pins over 60 ps
+     - Worst
+     - Cause
+   * - Clusters of 10 sinks within 25 um (trial)
+     - 96
+     - 182.3 ps
+     - One H-tree leaf drives 13 sinks over 193 um in ``live_clk``
+   * - Clusters of 20 within 35 um, split by sink spread (trial)
+     - 72
+     - 72.0 ps
+     - Leaf buffers legalized 50 to 69 um from compact sink groups in the channels
+   * - Clusters of 20 within 35 um, split by spread and by driver distance (this run)
+     - 0
+     - under 55 ps
+     -
+
+The split runs on every clock net whose sinks read over 45 ps at SS. A net
+whose sinks span more than 40 um gets one BUFx8 for each k-means group, and
+a net whose driver stands more than 20 um from its sinks' centre gets one
+at that centre. The split adds 242 buffers on 126 nets; after balancing, no
+driver stays over 55 ps::
+
+   trunk: split 126 clock nets over 45.0 ps at SS with 242 buffers
+   trunk: tiles' registers at 607.2 ps, latest tap load's registers at 559.1 ps at SS
+   trunk: split 0 clock nets over 55.0 ps at SS with 0 buffers
+
+After its repair the stage gives setup +12.0 ps at SS and hold +7.5 ps at
+FF.
+
+Global route
+------------
+
+The first route has no overflow. Its estimate reads setup -46.2 ps, hold
+-25.9 ps and 35 slew misses on scan-enable pins, and repair then meets its
+10 ps margins. What the stage does next decides what is left:
+
+.. list-table:: Global route after repair, SS setup and FF hold
+   :header-rows: 1
+
+   * - After repair
+     - WNS (ps)
+     - Hold (ps)
+     - Slew misses
+     - Cause
+   * - Free legalization, fresh route (first attempt)
+     - -18.5
+     - -14.9
+     - 43
+     - The fresh route moved the clock wires, and the tree's spread rose from 365.7 to 382.0 ps
+   * - Free legalization, incremental route (trial)
+     - -40.7
+     - -3.7
+     - not read
+     - Legalization moved old cells, clock buffers among them
+   * - Two incremental rounds, old cells locked (this run)
+     - +11.0
+     - +10.0
+     - 1 (320.02 ps)
+     -
+
+Each round notes every cell's master, opens the incremental route, repairs,
+locks every cell that kept its master, legalizes, and closes the route. The
+first round ends at +2.8 and +9.8 ps, and the second repairs 7 setup and 2
+hold endpoints. The tree's spread stays at 365.7 ps.
+
+Repair ECO on the last run's database
+-------------------------------------
+
+The repair ECO of the last run stopped on DRT-1231 at
+``u_depth_sorter.g_bank[0].g_slot[12].payload_q[13]/D``. A trial on that
+database with the wires of every net within 0.6 um of a new cell destroyed
+(1,246 nets, 1,479 routed in all) stopped on the same pin after 46 min::
+
+   ECO 02:13: wires of 1246 neighbouring nets destroyed within 0.6 um of 117 edited cells
+   [ERROR DRT-1231] Pin u_depth_sorter.g_bank\[0\].g_slot\[12\].payload_q\[13\]/D does not have access point
+   ECO 46:23: DRT-1231 on net net6175, wires destroyed
+
+So the pin's own access, not its neighbours' wires, is what the new cell
+takes. The trial was stopped there. This run repairs at global route with
+margin instead, and keeps the swap ECO.
