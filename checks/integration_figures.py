@@ -4,6 +4,7 @@ import argparse
 import os
 import re
 import sys
+import tomllib
 
 parser = argparse.ArgumentParser()
 parser.add_argument("--build", default="build")
@@ -20,7 +21,7 @@ interfaces = [
     ("Drain ready", r"drain_ready"),
     ("AXI4-Lite inputs", r"axi_(awvalid|awaddr\[\d+\]|wvalid|wdata\[\d+\]|wstrb\[\d+\]|bready|arvalid|araddr\[\d+\]|rready)"),
     ("AXI4-Lite outputs", r"axi_(awready|wready|bvalid|bresp\[\d+\]|arready|rvalid|rdata\[\d+\]|rresp\[\d+\])"),
-    ("Scan inputs", r"scan_en|scan_in\[\d+\]"),
+    ("Scan inputs", r"scan_in\[\d+\]"),
     ("Scan outputs", r"scan_out\[\d+\]"),
     ("Resets", r"rst_core_n|rst_cfg_n"),
 ]
@@ -90,19 +91,30 @@ def port_slacks(path):
     return slacks
 
 
-setup = port_slacks(os.path.join(arguments.build, top, "handoff", f"{top}_func_ss.sdc.slack"))
-hold = port_slacks(os.path.join(arguments.build, top, "handoff", f"{top}_func_ff.sdc.slack"))
+# Leave out the inputs that the function never reads
+# Such a port has no timed path, and the timer gives it the negative of its input delay as slack. The sign-off configuration lists them.
+with open(os.path.join("signoff", f"{top}.toml"), "rb") as file:
+    allowed = tomllib.load(file).get("allow", [])
+unread = {name for entry in allowed if entry.get("what") == "unread_input" for name in entry.get("names", [])}
+
+# Take the scan ports from mode shift, where scan_en is 1
+slacks = {mode: (port_slacks(os.path.join(arguments.build, top, "handoff", f"{top}_{mode}_ss.sdc.slack")),
+                 port_slacks(os.path.join(arguments.build, top, "handoff", f"{top}_{mode}_ff.sdc.slack")))
+          for mode in ("func", "shift")}
 rows = []
 for name, pattern in interfaces:
+    mode = "shift" if name.startswith("Scan") else "func"
+    setup, hold = slacks[mode]
     ports = [port for port in setup if re.fullmatch(pattern, port)]
     if not ports:
         stop(f"no port of {top} matches {name}")
-    worst_setup = min((float(setup[port][0]) for port in ports if setup[port][0] != "INF"), default=None)
-    worst_hold = min((float(hold[port][1]) for port in ports if port in hold and hold[port][1] != "INF"), default=None)
-    rows.append((name, len(ports), "untimed" if worst_setup is None else f"{worst_setup:.1f}",
+    timed = [port for port in ports if port not in unread]
+    worst_setup = min((float(setup[port][0]) for port in timed if setup[port][0] != "INF"), default=None)
+    worst_hold = min((float(hold[port][1]) for port in timed if port in hold and hold[port][1] != "INF"), default=None)
+    rows.append((name, mode, len(ports), len(ports) - len(timed), "untimed" if worst_setup is None else f"{worst_setup:.1f}",
                  "untimed" if worst_hold is None else f"{worst_hold:.1f}"))
-print("Port margin in mode func, the worst slack within the budgets (ps)\n")
-table(("Interface", "Ports", "Setup at SS", "Hold at FF"), rows)
+print("Port margin, the worst slack within the budgets (ps), without the unread inputs\n")
+table(("Interface", "Mode", "Ports", "Unread", "Setup at SS", "Hold at FF"), rows)
 
 # Read the outline from the abstract
 size = re.search(r"^\s*SIZE\s+([\d.]+)\s+BY\s+([\d.]+)\s*;", read(os.path.join(arguments.build, top, "views", f"{top}.lef")), re.M)

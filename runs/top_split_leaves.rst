@@ -141,3 +141,72 @@ database with the wires of every net within 0.6 um of a new cell destroyed
 So the pin's own access, not its neighbours' wires, is what the new cell
 takes. The trial was stopped there. This run repairs at global route with
 margin instead, and keeps the swap ECO.
+
+Detailed routing
+----------------
+
+Detailed routing on 12 threads ended with no violation after seven passes,
+in 2 h 11 min (18,061, 2,337, 1,594, 47, 8, 8 and 0 markers), at a peak of
+20.5 GB::
+
+   [INFO DRT-0199]   Number of violations = 0.
+   [INFO DRT-0267] cpu time = 19:17:42, elapsed time = 02:11:00, memory = 16042.78 (MB), peak = 20531.10 (MB)
+
+The router's own whole-die check after fill lists 637 markers (434
+Lef58EolKeepOut, 107 Metal Spacing, 44 Corner Spacing, 38
+Lef58SpacingEndOfLine, 12 Min Width, 2 Short), none of them on M1 at a fill
+cell. The sign-off deck judges the GDS.
+
+Swap ECO
+--------
+
+The extracted wires read setup -49.4 ps at SS, hold -0.3 ps at FF on one
+endpoint and 29 slew misses. The swap ECO took setup to +6.1 ps with 53
+threshold swaps, 6 of them on the drivers of slow nets::
+
+   eco_swap: 6 drivers of 7 slow nets swapped to SLVT, 25 slew misses left
+   eco_swap: 53 threshold swaps
+
+.. list-table:: Top through the flow, SS setup and FF hold, 5% derate
+   :header-rows: 1
+
+   * - Stage
+     - WNS (ps)
+     - Hold (ps)
+     - Slew misses
+   * - Placement, estimated wires
+     - -32.8
+     - not timed
+     - 0
+   * - Clock tree and repair
+     - +12.0
+     - +7.5
+     - 0
+   * - Global route, before repair
+     - -46.2
+     - -25.9
+     - 35
+   * - Global route, first round
+     - +2.8
+     - +9.8
+     - not read
+   * - Global route, second round
+     - +11.0
+     - +10.0
+     - 1
+   * - Routed, extracted
+     - -49.4
+     - -0.3
+     - 29
+   * - After the swap ECO (53 cells)
+     - +6.1
+     - -0.3
+     - 25
+
+What is left after the ECO stands on the routed wires alone. The hold miss
+is a scan path into the drain FIFO (``u_drain_ctrl.gen_entry[0].entry[11]/SI``).
+The slew misses sit on the scan-enable nets of the depth sorter's payload
+registers, up to 358.7 ps at FF against the 320 ps limit, which global
+routing read just under the limit. Both need new cells on the routed
+database, which only the repair ECO makes, and its routing does not finish
+at the top (see above).
