@@ -70,8 +70,8 @@ Placement and routing layers
 ====================  ==========================================================
 Item                  Value
 ====================  ==========================================================
-Outline               Printed by ``checks/integration_figures.py`` on the
-                      release run, from the abstract's size
+Outline               453.330 x 462.780 um in run ``top-split-leaves``, from
+                      the abstract's size
 West edge, M4         ``cand_*``, ``axi_*``, ``clk_core``, ``clk_cfg``,
                       ``rst_core_n``, ``rst_cfg_n``, ``scan_en``, ``scan_in``
 East edge, M4         ``drain_*``, ``scan_out``
@@ -133,14 +133,20 @@ insertion delay, from its clock pin to its registers, against the chip's
 registers that talk to the block. The timing models give it as their
 ``min_clock_tree_path`` and ``max_clock_tree_path``, without derate.
 
-=============  =========================================================
-Clock, corner  Earliest and latest insertion delay (ps)
-=============  =========================================================
-``clk_core``   Printed by ``checks/integration_figures.py`` on the release
-SS, TT, FF     run, from ``build/globeflower_hbs/views/*.lib``
-``clk_cfg``    Printed by ``checks/integration_figures.py`` on the release
-SS, TT, FF     run, from ``build/globeflower_hbs/views/*.lib``
-=============  =========================================================
+The table gives them from the views of run ``top-split-leaves``, which is not
+signed off and is not a release. ``checks/integration_figures.py`` prints them
+again on any later run.
+
+===================  ======  ==============  ============
+Clock                Corner  Earliest (ps)   Latest (ps)
+===================  ======  ==============  ============
+``clk_core``         SS      504.3           662.0
+``clk_core``         TT      384.4           511.6
+``clk_core``         FF      317.1           425.1
+``clk_cfg``          SS      58.9            120.7
+``clk_cfg``          TT      43.9            89.6
+``clk_cfg``          FF      35.4            72.0
+===================  ======  ==============  ============
 
 Port budgets
 ------------
@@ -181,10 +187,29 @@ drives 5 fF. The reset pins are asynchronous. Each is bounded to one
 ``clk_core`` period after its domain's mean clock arrival, and has no hold
 check.
 
-The margin that the block leaves within these budgets at the last run is
-printed per interface by ``checks/integration_figures.py``, setup at SS and
-hold at FF in mode ``func``. The drain output margin is its row "Drain
-output", printed on the release run.
+The margin that the block leaves within these budgets is printed per
+interface by ``checks/integration_figures.py``, setup at SS and hold at FF.
+Inputs that the function never reads have no timed path and are left out.
+The scan ports are read in mode ``shift``, since ``scan_en`` holds them
+still in mode ``func``. On run ``top-split-leaves`` the drain output keeps
+73.4 ps of setup and 21.8 ps of hold within its budget.
+
+=================  =====  =====  ======  ===========  ==========
+Interface          Mode   Ports  Unread  Setup at SS  Hold at FF
+=================  =====  =====  ======  ===========  ==========
+Candidate input    func   97     9       92.5         29.8
+Candidate ready    func   1      0       348.2        67.4
+Drain output       func   258    0       73.4         21.8
+Drain ready        func   1      0       143.8        46.7
+AXI4-Lite inputs   func   65     3       520.4        11.5
+AXI4-Lite outputs  func   41     0       598.7        23.3
+Scan inputs        shift  16     0       untimed      untimed
+Scan outputs       shift  16     0       6724.3       85.3
+Resets             func   2      0       318.6        untimed
+=================  =====  =====  ======  ===========  ==========
+
+The scan inputs read as untimed in the stand-alone SDCs of mode ``shift``.
+The sign-off times shift mode itself, and this table was not traced further.
 
 Resets
 ------
