@@ -189,6 +189,16 @@ estimated from placement. Area is the standard-cell area without fill.
      - 0 in routing, 6 M6.W.3 at sign-off
      - 8,297 (top cells)
      - :doc:`top_narrow_trunk`
+   * - top-split-leaves
+     - ``globeflower_hbs``, spine on the nearest row, split clock leaves, locked repair rounds at global route
+     - Routed, GDS, full sign-off: SIGNOFF FAIL (open: slack, clocks, electrical)
+     - +6.1
+     - 0
+     - -0.3
+     - 0
+     - 0 in routing, none judged in the deck's 433 sampled windows
+     - 8,295 (top cells)
+     - :doc:`top_split_leaves`
    * - clock-only-a, clock-only-b
      - ``globeflower_hbs``, the 440 ruled clock nets of run top-trunk alone
      - First detailed-routing pass

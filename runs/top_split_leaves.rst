@@ -210,3 +210,65 @@ registers, up to 358.7 ps at FF against the 320 ps limit, which global
 routing read just under the limit. Both need new cells on the routed
 database, which only the repair ECO makes, and its routing does not finish
 at the top (see above).
+
+Sign-off
+--------
+
+``signoff run signoff/globeflower_hbs.toml -j 8 --record`` gives::
+
+   SIGNOFF FAIL globeflower_hbs (not signed off): 25 passed; failed: drc, goals; open: slack, clocks, electrical; not applicable: frozen, antenna, faults, record
+
+``drc`` and ``goals`` failed only on their pending rows, which nothing
+failed under any more, and the rows are removed. The deck ran on 433 of the
+die's 2,162 windows, as in the last run, so the other windows are not
+checked by this run.
+
+.. list-table:: Checks against run top-narrow-trunk
+   :header-rows: 1
+
+   * - Check
+     - top-narrow-trunk
+     - top-split-leaves
+   * - ``drc``
+     - 6 M6.W.3 markers on the trunk
+     - no judged marker in the sampled windows
+   * - ``goals``
+     - 210,771 um2
+     - 209,792 um2, met
+   * - ``slack``
+     - setup +8.9 ps, hold -4.6 ps on 2 endpoints
+     - setup +6.1 ps, hold -0.3 ps on 1 endpoint
+   * - ``electrical``
+     - slew 576.9 ps on 87 pins of net6128
+     - slew 358.7 ps at FF on 24 scan-enable pins, capacitance 23.49 fF on 1 pin
+   * - ``clocks``, clock-pin slew
+     - 91.0 ps at TT on 155 pins
+     - passes
+   * - ``clocks``, port skew
+     - 54.1 ps at SS on 1 register
+     - 66.0 ps at SS on 6 registers, worst ``u_drain_ctrl.full[0]``
+
+Port skew grew on the drain branch, whose registers are clocked early for
+the ``drain_ready`` input and now sit 66 ps before the mean of 589 ps. This
+run did not trace why the mean moved.
+
+Own checks
+----------
+
+``make -k checks`` on this run's final netlists and SPEF gives the flat
+setup at SS positive across all 16 tiles, flat skew 96.5 ps at FF (pass)
+and 135.9 ps at SS (fail, against 100 ps), and flat hold at FF -0.3 ps on
+the endpoint that the sign-off lists. The broadcast hold promise of 14 ps
+at the tiles' operand pins holds in 5 of 16 tiles, down to -3.7 ps in
+``u_tile_r1_c1``, while the hold slack into every tile's operand register
+is 54.2 ps or more. The stall stages pass in all 16 tiles. The rest of the
+own checks had not finished when this record was written.
+
+What is open
+------------
+
+* Hold, slew and capacitance on the routed database need new cells, and the
+  repair ECO's routing stops on DRT-1231 at the top. Legalizing its new
+  cells with a site of padding is the next change to try.
+* Port skew on the drain branch, and the flat skew at SS.
+* The broadcast hold promise in 11 tiles.

@@ -9,7 +9,7 @@ global stall. Each finished bin leaves on a 256-bit stream to the compositor.
 The block is built in ASAP7 for 1.06 GHz (943 ps) at SS, 0.63 V, 100 C, with
 hold at FF.
 
-![Routed top level (run top-narrow-trunk): the top's cells in the spine, the channels and the east margin, around the sixteen splat_tile copies](doc/images/top_final.png)
+![Routed top level (run top-split-leaves): the top's cells in the spine, the channels and the east margin, around the sixteen splat_tile copies](doc/images/top_final.png)
 
 ## Status
 
@@ -22,20 +22,22 @@ builds it at the specification's 58% utilization on a 96.12 um outline,
 hold at FF. A run with the release bars on the same build passes too
 ([runs/splat_tile_eco_chain.rst](runs/splat_tile_eco_chain.rst)).
 
-The top (run `top-narrow-trunk`, commit `4baf6aa`) is built on that tile's
-views with the designed `clk_core` trunk. Its detailed routing ends with no
-violation ([runs/top_rect_only.rst](runs/top_rect_only.rst)), and setup
-passes at +8.9 ps at SS. Its full sign-off run gives **SIGNOFF FAIL**: the
-deck finds 6 M6.W.3 markers on the trunk's double-width M6 wires, hold
-misses by 4.6 ps at FF on 2 endpoints, 87 pins miss the slew limit on one
-net, 155 clock pins miss the clock slew limit, one port register misses port
-skew, and the outline, 453.3 x 464.9 um, misses the 210,000 um2 goal by
-771 um2. The repair ECO, which would mend the hold and slew misses, was
-stopped in its routing. [runs/top_narrow_trunk.rst](runs/top_narrow_trunk.rst)
-gives the figures.
-
-After that run, the trunk rule keeps every layer at its own width with
-double spacing. No run has taken that change yet.
+The top (run `top-split-leaves`, flow of commit `2b312fa`) is built on that
+tile's views with the designed `clk_core` trunk. Its outline, 453.3 x
+462.8 um, is 209,792 um2, under the 210,000 um2 goal. Its clock leaves are
+split where the stock builder left them wide, so every clock pin meets the
+60 ps slew limit. Its detailed routing ends with no violation, and setup
+passes at +6.1 ps at SS after the swap ECO. Its full sign-off run gives
+**SIGNOFF FAIL** with 25 checks passed. Its `drc` and `goals` failed
+only on their stale pending rows, since the deck found no judged marker in
+the 433 of 2,162 windows that it sampled and the outline met its goal, and
+those rows are removed. It stays open on three classes: hold misses by 0.3 ps at FF on one scan endpoint, 15 to
+24 pins miss the slew limit on scan-enable nets by up to 38.7 ps and one pin
+the capacitance limit, and 6 port registers of the drain branch miss port
+skew by up to 18.8 ps. These misses need new cells on the routed database,
+and the repair ECO that would place them does not finish its routing at the
+top. [runs/top_split_leaves.rst](runs/top_split_leaves.rst) gives the
+figures.
 
 `signoff/pending` lists every miss with its figure, cause and the attempts
 made.
@@ -44,17 +46,17 @@ made.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock at SS | 943 ps | Tile +2.8 ps, top +8.9 ps, routed, extracted and signed off | `tile-eco-chain`, `top-narrow-trunk` in [runs](runs/index.rst) |
-| Hold at FF | no violation | Tile +3.5 ps; top -4.6 ps on 2 scan endpoints | `tile-eco-chain`, `top-narrow-trunk` |
-| Size | about 400,000 placed cells | 689,346 (16 x 39,760 tile, 53,186 top, without fill) | `tile-eco-chain`, `top-narrow-trunk` |
+| Core clock at SS | 943 ps | Tile +2.8 ps, top +6.1 ps, routed, extracted and signed off | `tile-eco-chain`, `top-split-leaves` in [runs](runs/index.rst) |
+| Hold at FF | no violation | Tile +3.5 ps; top -0.3 ps on 1 scan endpoint | `tile-eco-chain`, `top-split-leaves` |
+| Size | about 400,000 placed cells | 688,834 (16 x 39,760 tile, 52,674 top, without fill) | `tile-eco-chain`, `top-split-leaves` |
 | Lanes per tile | 2 to 4 | 2, nearest the planned size | [lanes sizing](runs/lanes_sizing.rst) |
 | Tile utilization | 58% final | 58.2% routed (5,138 um2 of cells in an 8,828 um2 core) | `tile-eco-chain` |
 | Tile outline | 9,300 um2 at most | 9,239 um2, 96.12 um square | `tile-eco-chain` |
-| Top outline | 210,000 um2 at most | 210,771 um2, 453.3 x 464.9 um | `top-narrow-trunk` |
-| Channels between tiles | 12 um at most | 10.15 um between columns, 11.88 um between rows | `top-narrow-trunk` |
-| Skew on `clk_core` | 100 ps | 136.7 ps at SS, 91.2 ps at FF, flat on the final netlists | `top-narrow-trunk` |
-| SLVT share | 25% at most | 2.2% tile, 0.1% top | `tile-eco-chain`, `top-narrow-trunk` |
-| Static IR drop | 1.0% tile, 1.5% top | both pass sign-off's `ir` | `tile-eco-chain`, `top-narrow-trunk` |
+| Top outline | 210,000 um2 at most | 209,792 um2, 453.3 x 462.8 um | `top-split-leaves` |
+| Channels between tiles | 12 um at most | 10.15 um between columns, 11.88 um between rows | `top-split-leaves` |
+| Skew on `clk_core` | 100 ps | 135.9 ps at SS, 96.5 ps at FF, flat on the final netlists | `top-split-leaves` |
+| SLVT share | 25% at most | 2.2% tile, 0.3% top | `tile-eco-chain`, `top-split-leaves` |
+| Static IR drop | 1.0% tile, 1.5% top | both pass sign-off's `ir` | `tile-eco-chain`, `top-split-leaves` |
 | Conflict stalls, portrait workload | 15% of issue cycles at most | 0.000%; 38.4% in the directed stress case, where two lanes cap it at 50% | bench `test=workload`, `test=stress`, [stall stress](runs/stall_stress.rst) |
 | Broadcast latency | 3 cycles at most, equal for all tiles | 2 register stages in all 16 tiles, slack positive at SS and FF | `top-narrow-trunk`, [own checks](runs/own_checks.rst) |
 | Stall latency | 3 cycles at most after the check | edge h+3 suppressed in all 16 tiles, slack positive at SS and FF | `top-narrow-trunk`, [own checks](runs/own_checks.rst) |
