@@ -786,6 +786,23 @@ proc balance_trunk {insertion} {
   puts [format "trunk: %d ladder buffers over %d taps, target %.1f ps at SS" $total [dict size $ladders] $target]
 }
 
+# Find the nets of register clock pins over a slew limit
+proc ::trunk::slow_clock_nets {limit_ps} {
+  set nets [dict create]
+  foreach pin [sta::all_registers -clock_pins] {
+    if {[get_property $pin slew_max] <= $limit_ps} {
+      continue
+    }
+    lassign [sta::sta_to_db_pin $pin] iterm bterm
+    if {$iterm eq "NULL" || $iterm eq ""} {
+      continue
+    }
+    set net [$iterm getNet]
+    dict set nets [$net getName] $net
+  }
+  return $nets
+}
+
 # Upsize the drivers of clock nets whose sinks see a slow edge
 # The flow times SS and FF only, so the caller holds the TT limit of 60 ps as a lower limit at SS.
 proc repair_clock_slew {limit_ps} {
@@ -800,15 +817,8 @@ proc repair_clock_slew {limit_ps} {
   for {set round 1} {$round <= 3} {incr round} {
     ::trunk::update
     set drivers {}
-    foreach pin [sta::all_registers -clock_pins] {
-      if {[get_property $pin slew_max] <= $limit_ps} {
-        continue
-      }
-      lassign [sta::sta_to_db_pin $pin] iterm bterm
-      if {$iterm eq "NULL" || $iterm eq ""} {
-        continue
-      }
-      foreach other [[$iterm getNet] getITerms] {
+    dict for {name net} [::trunk::slow_clock_nets $limit_ps] {
+      foreach other [$net getITerms] {
         if {[$other isOutputSignal]} {
           dict set drivers [[$other getInst] getName] [$other getInst]
         }
@@ -842,18 +852,7 @@ proc split_clock_leaves {limit_ps span_um} {
   ::trunk::update
 
   # Collect the nets of slow clock pins
-  set nets [dict create]
-  foreach pin [sta::all_registers -clock_pins] {
-    if {[get_property $pin slew_max] <= $limit_ps} {
-      continue
-    }
-    lassign [sta::sta_to_db_pin $pin] iterm bterm
-    if {$iterm eq "NULL" || $iterm eq ""} {
-      continue
-    }
-    set net [$iterm getNet]
-    dict set nets [$net getName] $net
-  }
+  set nets [::trunk::slow_clock_nets $limit_ps]
 
   # Group each wide net's sinks and drive each group from its centre
   set split 0
