@@ -272,3 +272,10 @@ What is open
   cells with a site of padding is the next change to try.
 * Port skew on the drain branch, and the flat skew at SS.
 * The broadcast hold promise in 11 tiles.
+
+The view checks on this run pass for every timing model arc (within 3 ps)
+and every stand-alone SDC, and fail once on the top's abstract, which puts
+0.001 um2 of M7 obstruction off the level's own metal. The tile's final
+utilization stays at 58.2% against the floorplan check's 58%, as in run
+``tile-eco-chain``. Scan shift and the four-state reset were still running
+when this record was written, so their results for this run are not given.
