@@ -10,6 +10,7 @@ import odb
 
 database_path = os.environ["INPUT"]
 lef_path = os.environ["LEF"]
+def_path = os.environ["DEF"]
 blocked_layers = os.environ["BLOCKED_LAYERS"].split()
 open_layers = os.environ.get("OPEN_LAYERS", "").split()
 started = time.time()
@@ -33,7 +34,7 @@ def stop(message):
     sys.exit(1)
 
 
-for path in (database_path, lef_path):
+for path in (database_path, lef_path, def_path):
     if not os.path.isfile(path):
         stop(f"{path} does not exist")
 
@@ -225,6 +226,28 @@ for net in block.getNets():
                 box = shape.getBox()
                 add_metal(shape.getTechLayer(), (box.xMin(), box.yMin(), box.xMax(), box.yMax()))
             wires += 1
+
+# Add the router's patches from the final DEF
+# The wire path iterator skips the RECT patches that detailed routing adds for minimum area, though they are metal, so the DEF written beside the database gives them.
+patches = 0
+in_nets = False
+with open(def_path) as file:
+    for line in file:
+        words = line.split()
+        if words[:1] == ["NETS"]:
+            in_nets = True
+        elif words[:2] == ["END", "NETS"]:
+            in_nets = False
+        if not in_nets or "RECT" not in words:
+            continue
+        found = re.search(r"(\w+)(?: TAPER| TAPERRULE \S+| STYLE \d+| \+ SHAPE \w+| \+ MASK \d+)* \( (-?\d+) (-?\d+) \) RECT \( (-?\d+) (-?\d+) (-?\d+) (-?\d+) \)", line)
+        layer = tech.findLayer(found.group(1)) if found else None
+        if layer is None:
+            stop(f"unparsed patch in {def_path}: {line.strip()}")
+        x, y, x1, y1, x2, y2 = (int(found.group(index)) for index in range(2, 8))
+        add_metal(layer, (x + x1, y + y1, x + x2, y + y2))
+        patches += 1
+progress(f"read {patches} patches from {os.path.basename(def_path)}")
 areas = ", ".join(f"{name} {region.merged().area() / dbu / dbu:.0f}" for name, region in sorted(metal.items()))
 progress(f"collected the metal of {len(block.getNets())} nets and {wires} routed shapes, in um2: {areas}")
 
@@ -239,6 +262,12 @@ for obstruction in block.getObstructions():
 
 def micron2(region):
     return region.area() / dbu / dbu
+
+
+def where(region):
+    boxes = [polygon.bbox() for polygon in list(region.each())[:3]]
+    boxes = [f"({box.left / dbu:.3f}, {box.bottom / dbu:.3f})-({box.right / dbu:.3f}, {box.top / dbu:.3f})" for box in boxes]
+    return f", at {' '.join(boxes)}" if boxes else ""
 
 
 # Check the obstructions layer by layer
@@ -258,9 +287,9 @@ for name in routing_layers:
               f"{name} is blocked over the whole outline ({micron2(die_region - obstruction):.3f} um2 open)")
     elif name in open_layers:
         uncovered = own - obstruction - pins
-        judge(uncovered.is_empty(), f"{name} obstructions cover the level's own metal ({micron2(uncovered):.3f} um2 uncovered)")
+        judge(uncovered.is_empty(), f"{name} obstructions cover the level's own metal ({micron2(uncovered):.3f} um2 uncovered{where(uncovered)})")
         closed = obstruction - own - pins
-        judge(closed.is_empty(), f"{name} obstructions stand only on the level's own metal ({micron2(closed):.3f} um2 elsewhere)")
+        judge(closed.is_empty(), f"{name} obstructions stand only on the level's own metal ({micron2(closed):.3f} um2 elsewhere{where(closed)})")
         if name in kept:
             tracks = kept[name].merged()
             blocked_tracks = tracks & obstruction

@@ -152,6 +152,36 @@ foreach name $outputs {
 }
 progress "measured the clock-to-output of [llength $outputs] outputs"
 
+# Read the insertion delay of each hard macro's clock pins from its model
+# A tile's clock pin is no register. Its registers sit behind the tile's own tree, so the pin counts with the tile model's min and max clock tree paths added.
+set insertion {}
+foreach file $::env(LIBS) {
+  if {[string match *.gz $file]} {
+    continue
+  }
+  set handle [open $file r]
+  set cell_name ""
+  set pin_name ""
+  set kind ""
+  while {[gets $handle line] >= 0} {
+    if {[regexp {^\s*cell\s*\(\s*"?([^")]+)"?\s*\)} $line -> cell_name]} {
+      set pin_name ""
+    } elseif {[regexp {^\s*pin\s*\(\s*"?([^")]+)"?\s*\)} $line -> pin_name]} {
+      set kind ""
+    } elseif {[regexp {timing_type\s*:\s*(min|max)_clock_tree_path} $line -> kind]} {
+    } elseif {$kind ne "" && [regexp {^\s*cell_(rise|fall)\(scalar\)} $line -> rf]} {
+      gets $handle line
+      if {![regexp {values\("([-0-9.eE]+)"\)} $line -> value]} {
+        puts "FAIL liberty_model $design: unparsed clock tree path of $cell_name/$pin_name in $file"
+        exit 1
+      }
+      dict set insertion $cell_name/$pin_name $kind $rf $value
+    }
+  }
+  close $handle
+}
+progress "read the insertion delay of [dict size $insertion] macro clock pins"
+
 # Measure the insertion delay of each clock at its registers
 # A fall arrival counts from the falling edge, half a period after the rising one.
 foreach clock $design_clocks {
@@ -165,6 +195,11 @@ foreach clock $design_clocks {
       set min_arrival [get_property $pin arrival_min_$rf]
       set max_arrival [get_property $pin arrival_max_$rf]
       if {[string is double -strict $min_arrival] && [string is double -strict $max_arrival]} {
+        set key "[get_property [get_cells -of_objects $pin] ref_name]/[get_property $pin lib_pin_name]"
+        if {[dict exists $insertion $key]} {
+          set min_arrival [expr {$min_arrival + [dict get $insertion $key min $rf]}]
+          set max_arrival [expr {$max_arrival + [dict get $insertion $key max $rf]}]
+        }
         lappend early [expr {$min_arrival - $edge}]
         lappend late [expr {$max_arrival - $edge}]
       }

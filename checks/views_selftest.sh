@@ -44,7 +44,7 @@ awk -v pin="$pin" '
 cmp -s "$TILE_LEF" "$out/abstract.lef" && { echo "FAIL views_selftest: no pin of $TILE_LEF was moved"; exit 1; }
 progress "moved pin $pin of the abstract"
 expect_failure abstract_lef "pin layers and boxes" \
-  env INPUT="$TILE_DIR/final.odb" LEF="$out/abstract.lef" BLOCKED_LAYERS="M1 M2 M3 M4 M5" $OPENROAD_PYTHON checks/abstract_lef.py
+  env INPUT="$TILE_DIR/final.odb" DEF="$TILE_DIR/final.def" LEF="$out/abstract.lef" BLOCKED_LAYERS="M1 M2 M3 M4 M5" $OPENROAD_PYTHON checks/abstract_lef.py
 
 # Add 20 ps to one setup arc of the timing model
 awk '

@@ -87,9 +87,9 @@ checks-views: checks-views-abstract checks-views-liberty checks-views-sdc
 # Check the abstracts against the final databases
 checks-views-abstract:
 	@status=0; \
-	$(call run_view_check,INPUT=$(TILE_DIR)/final.odb LEF=$(TILE_LEF) BLOCKED_LAYERS="M1 M2 M3 M4 M5" \
+	$(call run_view_check,INPUT=$(TILE_DIR)/final.odb DEF=$(TILE_DIR)/final.def LEF=$(TILE_LEF) BLOCKED_LAYERS="M1 M2 M3 M4 M5" \
 	  $(OPENROAD_PYTHON) checks/abstract_lef.py,$(VIEWS_CHECKS_DIR)/abstract_$(TILE).log) || status=1; \
-	$(call run_view_check,INPUT=$(TOP_DIR)/final.odb LEF=$(TOP_VIEWS)/$(TOP).lef BLOCKED_LAYERS="M1 M2 M3 M4 M5 M6" OPEN_LAYERS="M7 M8 M9" \
+	$(call run_view_check,INPUT=$(TOP_DIR)/final.odb DEF=$(TOP_DIR)/final.def LEF=$(TOP_VIEWS)/$(TOP).lef BLOCKED_LAYERS="M1 M2 M3 M4 M5 M6" OPEN_LAYERS="M7 M8 M9" \
 	  $(OPENROAD_PYTHON) checks/abstract_lef.py,$(VIEWS_CHECKS_DIR)/abstract_$(TOP).log) || status=1; \
 	exit $$status
 
