@@ -32,8 +32,11 @@ report_stage route_global_before_repair
 
 # Repair slew and capacitance on the routed estimate
 # Only a level with misses repairs here, so a level whose routes meet the limits keeps its result. The top's placement buffer net6128 read 458 ps against the 320 ps limit here in run top-narrow-trunk, with 58 loads over 52 x 28 um.
+# A level that sets margins repairs every net within them, since detailed routing took the top's scan-enable nets of the depth sorter from under 320 ps here to 358.7 ps at FF in run top-split-leaves.
 proc repair_routed_design {} {
-  if {[sta::max_slew_violation_count] > 0 || [sta::max_capacitance_violation_count] > 0} {
+  if {[info exists ::env(REPAIR_SLEW_MARGIN)]} {
+    repair_design -slew_margin $::env(REPAIR_SLEW_MARGIN) -cap_margin $::env(REPAIR_CAP_MARGIN)
+  } elseif {[sta::max_slew_violation_count] > 0 || [sta::max_capacitance_violation_count] > 0} {
     repair_design
   }
 }

@@ -21,6 +21,10 @@ TILE_SCAN_CHAINS = 4
 # The top routes up to M7, whose kept tracks the floorplan has already blocked.
 TOP_SETUP_MARGIN = 10
 TOP_HOLD_MARGIN = 10
+# Repair slew and capacitance at global route within 20% and 10% of their limits
+# Detailed routing added up to 12% to the slew of the scan-enable nets in run top-split-leaves, and 2% to one pin's load.
+TOP_REPAIR_SLEW_MARGIN = 20
+TOP_REPAIR_CAP_MARGIN = 10
 TOP_ECO_SETUP_MARGIN = 0
 TOP_ECO_HOLD_MARGIN = 5
 # Choose the ECO round: swap (threshold swaps only, no routing), repair (repair and route the changed nets, then swap) or none
@@ -150,9 +154,10 @@ $(TOP_DIR)/cts.odb: $(TOP_DIR)/cts.stamp
 
 # Route globally and repair on the routed estimate
 $(TOP_DIR)/route_global.stamp: $(TOP_DIR)/cts.odb $(TILE_LIB_SS) $(TILE_LIB_FF) $(TOP_SDC) flow/libraries.tcl flow/top/libraries_top.tcl flow/setup.tcl flow/report.tcl flow/repair.tcl flow/route_global.tcl FORCE
-	@$(stamp) $(KIT) $(TOP_SETUP_MARGIN) $(TOP_HOLD_MARGIN) $(TOP_ROUTING_LAYERS) $(TOP_CLOCK_LAYERS) $(TOP_LAYER_ADJUSTMENTS) $(NUM_THREADS) incremental
+	@$(stamp) $(KIT) $(TOP_SETUP_MARGIN) $(TOP_HOLD_MARGIN) $(TOP_ROUTING_LAYERS) $(TOP_CLOCK_LAYERS) $(TOP_LAYER_ADJUSTMENTS) $(NUM_THREADS) incremental $(TOP_REPAIR_SLEW_MARGIN) $(TOP_REPAIR_CAP_MARGIN)
 $(TOP_DIR)/route_global.odb: $(TOP_DIR)/route_global.stamp
 	$(top_env) $(top_tile_env) $(top_route_env) INPUT=$(TOP_DIR)/cts.odb OUTPUT=$@ SETUP_MARGIN=$(TOP_SETUP_MARGIN) HOLD_MARGIN=$(TOP_HOLD_MARGIN) INCREMENTAL_REPAIR=1 \
+	  REPAIR_SLEW_MARGIN=$(TOP_REPAIR_SLEW_MARGIN) REPAIR_CAP_MARGIN=$(TOP_REPAIR_CAP_MARGIN) \
 	  $(OPENROAD) -log $(TOP_DIR)/route_global.log flow/route_global.tcl
 
 # Route in detail

@@ -16,6 +16,7 @@ namespace eval ::trunk {
   variable taps_per_column 2
   variable drain_reach_um 40.0
   variable bundle_gates 16
+  variable repeater_offset_ps 30.0
   variable count 0
   variable designed_nets {}
   variable leaf_nets {}
@@ -634,6 +635,17 @@ proc ::trunk::delay_until {iterm label target measure} {
   return $added
 }
 
+# Give a tap load's offset from the tiles' registers in ps
+# The broadcast repeaters launch bc_valid and bc_data onto the tile pins, whose constraints take them no earlier than
+# 14 ps after the tile's mean clock arrival at FF. Run top-split-leaves left that margin at -3.7 ps at u_tile_r1_c1 with
+# the repeaters on the tiles' target, while setup into every tile pin kept 457 ps at SS, so the repeaters' gates aim later.
+proc ::trunk::offset {iterm} {
+  if {[string match {gen_quadrant*u_repeater_gate*} [[$iterm getInst] getName]]} {
+    return $::trunk::repeater_offset_ps
+  }
+  return 0.0
+}
+
 # Offset the trees and move each tap's loads down its delay ladder
 # A load is a clock gate, a leaf buffer or a group driver. Its latency below is measured on the built leaves, and it
 # takes the ladder level whose arrival brings its registers to the tiles' registers. Gates ahead of other gates start
@@ -710,7 +722,7 @@ proc balance_trunk {insertion} {
         continue
       }
       set input [::trunk::arrival [::trunk::pin_name $iterm]]
-      set level [expr {max(0, int(floor(($target - $latency - $input) / $step + 0.5)))}]
+      set level [expr {max(0, int(floor(($target + [::trunk::offset $iterm] - $latency - $input) / $step + 0.5)))}]
       while {[llength $levels] <= $level} {
         set previous [lindex $levels end]
         lappend levels [::trunk::add_buffer tap_${index}_level_[llength $levels] $::trunk::ladder_cell \
@@ -745,13 +757,14 @@ proc balance_trunk {insertion} {
       set best_error 1e9
       set level 0
       foreach time [dict get $arrivals $index] {
-        set error [expr {abs($time + $latency - $target)}]
+        set error [expr {abs($time + $latency - $target - [::trunk::offset $iterm])}]
         if {$error < $best_error} {
           set best $level
           set best_error $error
         }
         incr level
       }
+
       set net [lindex [dict get $ladders $index] $best]
       if {[$iterm getNet] ne $net} {
         ::trunk::move_load $iterm $net
@@ -784,6 +797,90 @@ proc balance_trunk {insertion} {
     incr total [expr {[llength $levels] - 1}]
   }
   puts [format "trunk: %d ladder buffers over %d taps, target %.1f ps at SS" $total [dict size $ladders] $target]
+}
+
+# Find the registers that drive an output port through logic
+proc ::trunk::output_registers {port_name} {
+  set block [ord::get_db_block]
+  set port [$block findBTerm $port_name]
+  if {$port eq "NULL" || [$port getNet] eq "NULL"} {
+    return {}
+  }
+  set frontier [list [$port getNet]]
+  set seen {}
+  set found {}
+  for {set depth 0} {$depth < 40 && [llength $frontier]} {incr depth} {
+    set next {}
+    foreach net $frontier {
+      foreach iterm [$net getITerms] {
+        if {![$iterm isOutputSignal]} {
+          continue
+        }
+        set inst [$iterm getInst]
+        set master [$inst getMaster]
+        if {[$master isBlock]} {
+          continue
+        }
+        if {[$master isSequential]} {
+          dict set found [$inst getName] $inst
+          continue
+        }
+        if {[dict exists $seen [$inst getName]]} {
+          continue
+        }
+        dict set seen [$inst getName] 1
+        foreach other [$inst getITerms] {
+          if {[$other isInputSignal] && [$other getNet] ne "NULL"} {
+            lappend next [$other getNet]
+          }
+        }
+      }
+    }
+    set frontier $next
+  }
+  return [dict values $found]
+}
+
+# Bring the drain_ready group to the mean of the other port registers
+# The group's registers hang on one buffer beside the east pins and sat on the tiles' target, 56 ps before the mean of
+# the other clk_core port registers at SS on the estimate of run top-split-leaves and 62 ps after routing, over the
+# 47.2 ps port skew limit. The buffer's input is delayed until the group sits a margin before that mean, which the
+# group's paths to drain_valid (73 ps of setup slack at SS in that run) can give.
+proc align_drain_group {margin_ps} {
+  set block [ord::get_db_block]
+  set driver [$block findInst clktrunk_drain]
+  if {$driver eq "NULL"} {
+    return
+  }
+  ::trunk::update
+  set input [$driver findITerm A]
+  set group [::trunk::sinks_below $input]
+  set others {}
+  foreach port [$block getBTerms] {
+    set name [$port getName]
+    if {[$port getSigType] ne "SIGNAL" || [regexp {^(clk|rst|scan)} $name]} {
+      continue
+    }
+    if {[$port getIoType] eq "INPUT"} {
+      set insts [::trunk::port_registers $name]
+    } else {
+      set insts [::trunk::output_registers $name]
+    }
+    foreach inst $insts {
+      if {[string match ICG* [[$inst getMaster] getName]]} {
+        continue
+      }
+      set clock [$inst findITerm CLK]
+      if {$clock ne "NULL" && $clock ni $group && $clock ni $others} {
+        lappend others $clock
+      }
+    }
+  }
+  set mean [::trunk::mean_arrival $others]
+  set before [::trunk::mean_arrival $group]
+  set added [::trunk::delay_until $input drain_group [expr {$mean - $margin_ps}] [list ::trunk::mean_arrival $group]]
+  puts [format "trunk: drain group of %d registers from %.1f to %.1f ps at SS by %d buffers, %d other port registers at %.1f ps" \
+    [llength $group] $before [::trunk::mean_arrival $group] $added [llength $others] $mean]
 }
 
 # Find the nets of register clock pins over a slew limit

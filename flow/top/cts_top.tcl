@@ -42,6 +42,10 @@ repair_clock_slew 55.0
 balance_trunk [::balance::tile_insertion $::env(TILE_LIB_SS)]
 repair_clock_slew 55.0
 split_clock_leaves 55.0 40.0
+
+# Bring the drain_ready group to the other port registers
+# The margin of 10 ps keeps the group just ahead of their mean, since routing took it 6 ps further ahead in run top-split-leaves.
+align_drain_group 10.0
 detailed_placement
 estimate_parasitics -placement
 report_stage cts_tree
