@@ -273,9 +273,15 @@ What is open
 * Port skew on the drain branch, and the flat skew at SS.
 * The broadcast hold promise in 11 tiles.
 
-The view checks on this run pass for every timing model arc (within 3 ps)
-and every stand-alone SDC, and fail once on the top's abstract, which puts
-0.001 um2 of M7 obstruction off the level's own metal. The tile's final
+The view checks on this run pass every stand-alone SDC and the tile's
+timing models. They fail on the top's abstract, which puts 0.001 um2 of M7
+obstruction off the level's own metal, and on the top's timing models: the
+``min_clock_tree`` arcs differ from the run by up to 225.5 ps at SS, and 12
+``clock_to_output`` arcs of ``clk_cfg`` outputs by up to 4.41 ps against the
+3 ps tolerance. An earlier version of this record said that every model arc
+passed, which the logs in ``build/checks/views`` do not show. Run
+``top-group-align`` (:doc:`top_group_align`) traces the first two to the
+checks themselves. The tile's final
 utilization stays at 58.2% against the floorplan check's 58%, as in run
 ``tile-eco-chain``. Scan shift passes on the final netlists of the tile and the top, with every
 clock gate passing each edge (the top's 16 chains over 4,622 cycles), and the

@@ -85,8 +85,8 @@ proc ::trunk::move_load {iterm net} {
   $iterm connect $net
 }
 
-# Find the registers that an input port loads through logic
-proc ::trunk::port_registers {port_name} {
+# Find the registers that an input port loads through logic, or that drive an output port
+proc ::trunk::port_registers {port_name {backward 0}} {
   set block [ord::get_db_block]
   set port [$block findBTerm $port_name]
   if {$port eq "NULL" || [$port getNet] eq "NULL"} {
@@ -99,7 +99,7 @@ proc ::trunk::port_registers {port_name} {
     set next {}
     foreach net $frontier {
       foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} {
+        if {[$iterm isOutputSignal] != $backward} {
           continue
         }
         set inst [$iterm getInst]
@@ -116,7 +116,7 @@ proc ::trunk::port_registers {port_name} {
         }
         dict set seen [$inst getName] 1
         foreach other [$inst getITerms] {
-          if {[$other isOutputSignal] && [$other getNet] ne "NULL"} {
+          if {($backward ? [$other isInputSignal] : [$other isOutputSignal]) && [$other getNet] ne "NULL"} {
             lappend next [$other getNet]
           }
         }
@@ -799,48 +799,6 @@ proc balance_trunk {insertion} {
   puts [format "trunk: %d ladder buffers over %d taps, target %.1f ps at SS" $total [dict size $ladders] $target]
 }
 
-# Find the registers that drive an output port through logic
-proc ::trunk::output_registers {port_name} {
-  set block [ord::get_db_block]
-  set port [$block findBTerm $port_name]
-  if {$port eq "NULL" || [$port getNet] eq "NULL"} {
-    return {}
-  }
-  set frontier [list [$port getNet]]
-  set seen {}
-  set found {}
-  for {set depth 0} {$depth < 40 && [llength $frontier]} {incr depth} {
-    set next {}
-    foreach net $frontier {
-      foreach iterm [$net getITerms] {
-        if {![$iterm isOutputSignal]} {
-          continue
-        }
-        set inst [$iterm getInst]
-        set master [$inst getMaster]
-        if {[$master isBlock]} {
-          continue
-        }
-        if {[$master isSequential]} {
-          dict set found [$inst getName] $inst
-          continue
-        }
-        if {[dict exists $seen [$inst getName]]} {
-          continue
-        }
-        dict set seen [$inst getName] 1
-        foreach other [$inst getITerms] {
-          if {[$other isInputSignal] && [$other getNet] ne "NULL"} {
-            lappend next [$other getNet]
-          }
-        }
-      }
-    }
-    set frontier $next
-  }
-  return [dict values $found]
-}
-
 # Bring the drain_ready group to the mean of the other port registers
 # The group's registers hang on one buffer beside the east pins and sat on the tiles' target, 56 ps before the mean of
 # the other clk_core port registers at SS on the estimate of run top-split-leaves and 62 ps after routing, over the
@@ -861,11 +819,7 @@ proc align_drain_group {margin_ps} {
     if {[$port getSigType] ne "SIGNAL" || [regexp {^(clk|rst|scan)} $name]} {
       continue
     }
-    if {[$port getIoType] eq "INPUT"} {
-      set insts [::trunk::port_registers $name]
-    } else {
-      set insts [::trunk::output_registers $name]
-    }
+    set insts [::trunk::port_registers $name [expr {[$port getIoType] ne "INPUT"}]]
     foreach inst $insts {
       if {[string match ICG* [[$inst getMaster] getName]]} {
         continue
