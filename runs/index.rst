@@ -189,6 +189,16 @@ estimated from placement. Area is the standard-cell area without fill.
      - 0 in routing, 6 M6.W.3 at sign-off
      - 8,297 (top cells)
      - :doc:`top_narrow_trunk`
+   * - top-group-align
+     - ``globeflower_hbs``, drain group on the port registers' mean, repeaters' clock 30 ps later, repair within margins at global route
+     - Routed, GDS, full sign-off: SIGNOFF FAIL (open: slack, clocks)
+     - +14.4
+     - 0
+     - -3.3
+     - 0
+     - 0 in routing, none judged in the deck's 433 sampled windows
+     - 8,322 (top cells)
+     - :doc:`top_group_align`
    * - top-split-leaves
      - ``globeflower_hbs``, spine on the nearest row, split clock leaves, locked repair rounds at global route
      - Routed, GDS, full sign-off: SIGNOFF FAIL (open: slack, clocks, electrical)

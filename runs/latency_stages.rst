@@ -1,8 +1,8 @@
-Latency stages of run top-narrow-trunk
-======================================
+Latency stages of run top-group-align
+=====================================
 
 ``checks/latency.tcl`` counts the register stages of the broadcast and the
-stall on the final netlists of run ``top-narrow-trunk`` and run
+stall on the final netlists of run ``top-group-align`` and run
 ``tile-eco-chain``, with every tile copy read by its path and its own SPEF,
 once at SS and once at FF. Each row gives the worst slack over all copies.
 The stage counts are 2 from the issue register to every operand register,
@@ -26,43 +26,43 @@ and ``latency_ff.csv``.
      - 16
      - +489.0
      - +89.5
-     - +688.4
+     - +688.3
      - +43.3
    * - stall
      - overlap register to stall register
      - 16
-     - +183.3
-     - +186.1
-     - +488.9
-     - +98.8
+     - +205.2
+     - +206.0
+     - +483.6
+     - +109.5
    * - stall
      - stall register to tile enables
      - 16
-     - +65.2
-     - +281.3
-     - +421.2
-     - +127.7
+     - +103.7
+     - +290.4
+     - +450.9
+     - +128.1
    * - stall
      - stall register to spine enables
      - 1
-     - +90.8
-     - +114.0
-     - +465.6
-     - +53.1
+     - +105.5
+     - +66.3
+     - +464.1
+     - +28.4
    * - broadcast
      - issue register to repeater
      - 4
-     - +571.5
-     - +35.9
-     - +750.3
-     - +9.0
+     - +562.5
+     - +30.1
+     - +731.4
+     - +9.7
    * - broadcast
      - repeater to operand register
      - 16
-     - +356.9
-     - +127.1
-     - +579.0
-     - +47.9
+     - +375.4
+     - +121.5
+     - +585.8
+     - +41.3
 
 Every slack is positive. The run itself is not signed off
-(:doc:`top_narrow_trunk`), so this is not the release run's table.
+(:doc:`top_group_align`), so this is not the release run's table.

@@ -9,7 +9,7 @@ global stall. Each finished bin leaves on a 256-bit stream to the compositor.
 The block is built in ASAP7 for 1.06 GHz (943 ps) at SS, 0.63 V, 100 C, with
 hold at FF.
 
-![Routed top level (run top-split-leaves): the top's cells in the spine, the channels and the east margin, around the sixteen splat_tile copies](doc/images/top_final.png)
+![Routed top level (run top-group-align): the top's cells in the spine, the channels and the east margin, around the sixteen splat_tile copies](doc/images/top_final.png)
 
 ## Status
 
@@ -22,22 +22,21 @@ builds it at the specification's 58% utilization on a 96.12 um outline,
 hold at FF. A run with the release bars on the same build passes too
 ([runs/splat_tile_eco_chain.rst](runs/splat_tile_eco_chain.rst)).
 
-The top (run `top-split-leaves`, flow of commit `2b312fa`) is built on that
+The top (run `top-group-align`, flow of commit `ce87566`) is built on that
 tile's views with the designed `clk_core` trunk. Its outline, 453.3 x
-462.8 um, is 209,792 um2, under the 210,000 um2 goal. Its clock leaves are
-split where the stock builder left them wide, so every clock pin meets the
-60 ps slew limit. Its detailed routing ends with no violation, and setup
-passes at +6.1 ps at SS after the swap ECO. Its full sign-off run gives
-**SIGNOFF FAIL** with 25 checks passed. Its `drc` and `goals` failed
-only on their stale pending rows, since the deck found no judged marker in
-the 433 of 2,162 windows that it sampled and the outline met its goal, and
-those rows are removed. It stays open on three classes: hold misses by 0.3 ps at FF on one scan endpoint, 15 to
-24 pins miss the slew limit on scan-enable nets by up to 38.7 ps and one pin
-the capacitance limit, and 6 port registers of the drain branch miss port
-skew by up to 18.8 ps. These misses need new cells on the routed database,
-and the repair ECO that would place them does not finish its routing at the
-top. [runs/top_split_leaves.rst](runs/top_split_leaves.rst) gives the
-figures.
+462.8 um, is 209,792 um2, under the 210,000 um2 goal. Its detailed routing
+ends with no violation, and setup passes at +14.4 ps at SS after the swap
+ECO. Its full sign-off run gives **SIGNOFF FAIL** with 27 checks passed.
+Its `electrical` check failed only on its stale pending row, since no slew
+or capacitance limit is missed any more, and the row is removed. It stays
+open on two classes. Hold misses by 3.3 ps at FF on one scan endpoint, whose
+capture clock arrives late over a long routed clock wire. Two of the 724
+port registers miss port skew by up to 17.8 ps at SS, configuration shadow
+registers that arrive 65.0 ps after the mean. A threshold swap of the two
+clock buffers ahead of the failing register gives +1.6 ps of hold on this
+run's routed database, and the swap ECO now takes that step, which no
+signed-off run has used yet.
+[runs/top_group_align.rst](runs/top_group_align.rst) gives the figures.
 
 `signoff/pending` lists every miss with its figure, cause and the attempts
 made.
@@ -46,21 +45,21 @@ made.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock at SS | 943 ps | Tile +2.8 ps, top +6.1 ps, routed, extracted and signed off | `tile-eco-chain`, `top-split-leaves` in [runs](runs/index.rst) |
-| Hold at FF | no violation | Tile +3.5 ps; top -0.3 ps on 1 scan endpoint | `tile-eco-chain`, `top-split-leaves` |
-| Size | about 400,000 placed cells | 688,834 (16 x 39,760 tile, 52,674 top, without fill) | `tile-eco-chain`, `top-split-leaves` |
+| Core clock at SS | 943 ps | Tile +2.8 ps, top +14.4 ps, routed, extracted and signed off | `tile-eco-chain`, `top-group-align` in [runs](runs/index.rst) |
+| Hold at FF | no violation | Tile +3.5 ps; top -3.3 ps on 1 scan endpoint | `tile-eco-chain`, `top-group-align` |
+| Size | about 400,000 placed cells | 689,121 (16 x 39,760 tile, 52,961 top, without fill) | `tile-eco-chain`, `top-group-align` |
 | Lanes per tile | 2 to 4 | 2, nearest the planned size | [lanes sizing](runs/lanes_sizing.rst) |
 | Tile utilization | 58% final | 58.2% routed (5,138 um2 of cells in an 8,828 um2 core) | `tile-eco-chain` |
 | Tile outline | 9,300 um2 at most | 9,239 um2, 96.12 um square | `tile-eco-chain` |
-| Top outline | 210,000 um2 at most | 209,792 um2, 453.3 x 462.8 um | `top-split-leaves` |
-| Channels between tiles | 12 um at most | 10.15 um between columns, 11.88 um between rows | `top-split-leaves` |
-| Skew on `clk_core` | 100 ps | 135.9 ps at SS, 96.5 ps at FF, flat on the final netlists | `top-split-leaves` |
-| SLVT share | 25% at most | 2.2% tile, 0.3% top | `tile-eco-chain`, `top-split-leaves` |
-| Static IR drop | 1.0% tile, 1.5% top | both pass sign-off's `ir` | `tile-eco-chain`, `top-split-leaves` |
+| Top outline | 210,000 um2 at most | 209,792 um2, 453.3 x 462.8 um | `top-group-align` |
+| Channels between tiles | 12 um at most | 10.15 um between columns, 11.88 um between rows | `top-group-align` |
+| Skew on `clk_core` | 100 ps | 133.7 ps at SS, 88.8 ps at FF, flat on the final netlists | `top-group-align` |
+| SLVT share | 25% at most | 2.2% tile, 0.3% top | `tile-eco-chain`, `top-group-align` |
+| Static IR drop | 1.0% tile, 1.5% top | both pass sign-off's `ir` | `tile-eco-chain`, `top-group-align` |
 | Conflict stalls, portrait workload | 15% of issue cycles at most | 0.000%; 38.4% in the directed stress case, where two lanes cap it at 50% | bench `test=workload`, `test=stress`, [stall stress](runs/stall_stress.rst) |
-| Broadcast latency | 3 cycles at most, equal for all tiles | 2 register stages in all 16 tiles, slack positive at SS and FF | `top-narrow-trunk`, [own checks](runs/own_checks.rst) |
-| Stall latency | 3 cycles at most after the check | edge h+3 suppressed in all 16 tiles, slack positive at SS and FF | `top-narrow-trunk`, [own checks](runs/own_checks.rst) |
-| Scan chains | 4 in each tile, 16 at the top | 16 top chains of 4,365 to 4,366 flops flushed on the final flat netlist | `top-split-leaves`, [own checks](runs/own_checks.rst) |
+| Broadcast latency | 3 cycles at most, equal for all tiles | 2 register stages in all 16 tiles, slack positive at SS and FF | `top-group-align`, [latency stages](runs/latency_stages.rst) |
+| Stall latency | 3 cycles at most after the check | edge h+3 suppressed in all 16 tiles, slack positive at SS and FF | `top-group-align`, [latency stages](runs/latency_stages.rst) |
+| Scan chains | 4 in each tile, 16 at the top | 16 top chains of 4,365 to 4,366 flops flushed on the final flat netlist | `top-group-align`, [run record](runs/top_group_align.rst) |
 
 ## RTL freeze
 
