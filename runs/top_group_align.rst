@@ -187,8 +187,9 @@ setup stays at +14.4 ps at SS::
 
    eco_swap: 2 clock buffers swapped to SLVT ahead of hold misses, hold 1.6 ps
 
-The swap ECO takes that step after this run (``flow/eco_swap.tcl``). This
-run's databases and sign-off do not include it.
+The swap ECO takes that step after the sign-off below
+(``flow/eco_swap.tcl``, commit ``df22179``), and the section "Rebuild from
+the swap ECO" gives the result.
 
 Sign-off
 --------
@@ -266,12 +267,46 @@ Own checks
    * - Stand-alone SDCs
      - Pass
 
+Rebuild from the swap ECO
+-------------------------
+
+With the clock-buffer step in the swap ECO, ``make final-top`` rebuilt the
+top from this run's routed database (29 swaps, 2 of them on clock buffers),
+and ``make views`` rebuilt its views::
+
+   eco_swap: 2 clock buffers swapped to SLVT ahead of hold misses, hold 1.6 ps
+   eco_swap: 29 threshold swaps
+
+.. list-table:: Final timing before and after the clock-buffer step
+   :header-rows: 1
+
+   * - Figure
+     - Sign-off above
+     - Rebuild
+   * - Setup at SS
+     - +14.4 ps
+     - +14.4 ps
+   * - Hold at FF
+     - -3.3 ps on 1 endpoint
+     - +1.6 ps
+   * - SLVT cells of the top
+     - 138
+     - 140
+   * - ``signoff run ... --only slack,electrical,clocks``
+     - not run
+     - ``slack`` and ``electrical`` pass, ``clocks`` open on the same port skew
+   * - Flat hold at FF (``make checks-flat-ff``)
+     - -3.3 ps
+     - +1.6 ps, the promise still missed in the same 2 tiles
+
+``slack`` failed in that partial run only on its pending row, which is
+removed. A partial run is no sign-off. The full sign-off run and the other
+own checks on the rebuild had not finished when this record was written.
+
 What is open
 ------------
 
-* Hold on the drain FIFO scan path. The swap ECO's new clock-buffer step
-  gave +1.6 ps on this run's routed database, and the next run signs it
-  off.
+* A full sign-off run and the own checks on the rebuild from the swap ECO.
 * Port skew on two configuration shadow registers, and the flat skew at SS.
   Both are the early branch's delay at the tree stage.
 * The broadcast promise in two tiles by up to 1.4 ps.
