@@ -191,10 +191,10 @@ estimated from placement. Area is the standard-cell area without fill.
      - :doc:`top_narrow_trunk`
    * - top-group-align
      - ``globeflower_hbs``, drain group on the port registers' mean, repeaters' clock 30 ps later, repair within margins at global route
-     - Routed, GDS, full sign-off: SIGNOFF FAIL (open: slack, clocks)
+     - Routed, GDS, full sign-off: SIGNOFF FAIL (open: slack, clocks); rebuilt from the clock-buffer swap ECO: SIGNOFF OPEN (open: clocks)
      - +14.4
      - 0
-     - -3.3
+     - -3.3, +1.6 after the rebuild
      - 0
      - 0 in routing, none judged in the deck's 433 sampled windows
      - 8,322 (top cells)

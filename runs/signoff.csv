@@ -10,10 +10,10 @@ globeflower_hbs,core_area_um2,207818
 globeflower_hbs,die_area_um2,209792
 globeflower_hbs,excepted_endpoints,224
 globeflower_hbs,exceptions,10
-globeflower_hbs,hold_slack_ns,-0.00333
+globeflower_hbs,hold_slack_ns,0.001556
 globeflower_hbs,max_delays_ns,24.253
 globeflower_hbs,period_ns,0.943
-globeflower_hbs,power_mw,90.2548
+globeflower_hbs,power_mw,90.2557
 globeflower_hbs,setup_slack_ns,0.014378
 globeflower_hbs,synth_cells,45554
 globeflower_hbs,timed_endpoints,56918

@@ -300,15 +300,19 @@ and ``make views`` rebuilt its views::
      - +1.6 ps, the promise still missed in the same 2 tiles
 
 ``slack`` failed in that partial run only on its pending row, which is
-removed. A partial run is no sign-off. The full sign-off run and the other
-own checks on the rebuild had not finished when this record was written.
+removed. The full sign-off run on the rebuild then gives::
+
+   SIGNOFF OPEN globeflower_hbs (not signed off): 29 passed; open: clocks; not applicable: frozen, antenna, faults, record
+
+``make -k checks`` on the rebuild gives the same results as above, except
+that flat hold at FF passes at +1.6 ps. runs/signoff.csv holds the figures
+of this full run.
 
 What is open
 ------------
 
-* A full sign-off run and the own checks on the rebuild from the swap ECO.
-* Port skew on two configuration shadow registers, and the flat skew at SS.
-  Both are the early branch's delay at the tree stage.
+* Port skew on two configuration shadow registers, and the flat skew at SS,
+  whose latest sinks are the same shadow registers behind the early branch.
 * The broadcast promise in two tiles by up to 1.4 ps.
 * The top's timing models differ from the timing run by up to 4.67 ps on
   12 ``clk_cfg`` outputs. The output paths of the run and the model use the

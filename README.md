@@ -34,10 +34,9 @@ capture clock arrives late over a long routed clock wire, and two of the 724
 port registers miss port skew by up to 17.8 ps at SS, configuration shadow
 registers that arrive 65.0 ps after the mean. The swap ECO now also swaps
 the two clock buffers ahead of that endpoint to SLVT. Rebuilt from the swap
-ECO on, the top passes `slack` and `electrical` in a partial sign-off run
-(`--only slack,electrical,clocks`, hold +1.6 ps at FF, setup +14.4 ps at SS)
-and stays open on `clocks`. A full sign-off run of that rebuild had not
-finished when this was written.
+ECO on (flow of commit `df22179`), the top's full sign-off run gives
+**SIGNOFF OPEN** with 29 checks passed, hold +1.6 ps at FF and setup
++14.4 ps at SS. Only `clocks` stays open, on the same port skew of 65.0 ps.
 [runs/top_group_align.rst](runs/top_group_align.rst) gives the figures.
 
 `signoff/pending` lists every miss with its figure, cause and the attempts
@@ -48,7 +47,7 @@ made.
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Core clock at SS | 943 ps | Tile +2.8 ps, top +14.4 ps, routed, extracted and signed off | `tile-eco-chain`, `top-group-align` in [runs](runs/index.rst) |
-| Hold at FF | no violation | Tile +3.5 ps; top +1.6 ps after the clock-buffer swap (partial sign-off run), -3.3 ps in the full one before it | `tile-eco-chain`, `top-group-align` |
+| Hold at FF | no violation | Tile +3.5 ps; top +1.6 ps after the clock-buffer swap | `tile-eco-chain`, `top-group-align` rebuilt from the swap ECO |
 | Size | about 400,000 placed cells | 689,121 (16 x 39,760 tile, 52,961 top, without fill) | `tile-eco-chain`, `top-group-align` |
 | Lanes per tile | 2 to 4 | 2, nearest the planned size | [lanes sizing](runs/lanes_sizing.rst) |
 | Tile utilization | 58% final | 58.2% routed (5,138 um2 of cells in an 8,828 um2 core) | `tile-eco-chain` |
