@@ -132,7 +132,8 @@ for pin in pins_of(cell):
                 if variable != "total_output_net_capacitance" or "variable_2" in template["attributes"]:
                     stop(f"{name} clock-to-output {rf}: a table in {variable}, not in the output load alone")
                 axis = numbers(table["attributes"].get("index_1", template["attributes"].get("index_1")))
-                model[("clock_to_output", name, rf, related)] = ("table", (axis, numbers(table["attributes"]["values"])))
+                own = float(pin["attributes"].get("capacitance", 0.0))
+                model[("clock_to_output", name, rf, related)] = ("table", (axis, numbers(table["attributes"]["values"]), own))
         elif kind in ("min_clock_tree_path", "max_clock_tree_path"):
             for rf in ("rise", "fall"):
                 table = tables.get(f"cell_{rf}")
@@ -176,8 +177,11 @@ worst = {}
 for key in sorted(set(model) & set(measured)):
     kind, value = model[key]
     if kind == "table":
-        axis, values = value
-        value = interpolate(axis, values, loads[key[1]])
+        # Read the table at the port load plus the pin's own capacitance
+        # The timer counts an output pin's capacitance into the net that it drives, so a user of the model reads the
+        # table there and not at the port load alone.
+        axis, values, own = value
+        value = interpolate(axis, values, loads[key[1]] + own)
     difference = value - measured[key]
     group = key[0]
     if group not in worst or abs(difference) > abs(worst[group][0]):
