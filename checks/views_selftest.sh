@@ -58,6 +58,16 @@ expect_failure liberty_model "setup:" \
     MEASURED=$out/model_measured.txt $STA checks/liberty_model.tcl && \
     python3 checks/liberty_model.py --model $out/model.lib --measured $out/model_measured.txt --tolerance $LIBERTY_MODEL_TOLERANCE"
 
+# Add 5 fF to the own capacitance of one output pin of the timing model
+awk '
+  /direction : output;/ { output = 1 }
+  output && /capacitance :/ && !changed { match($0, /[0-9.]+/); sub(/[0-9.]+/, sprintf("%.4f", substr($0, RSTART, RLENGTH) + 5)); changed = 1 }
+  { print }' "$model" > "$out/model_load.lib"
+cmp -s "$model" "$out/model_load.lib" && { echo "FAIL views_selftest: no output pin of $model was changed"; exit 1; }
+progress "added 5 fF to the first output pin of the timing model"
+expect_failure liberty_model_load "clock_to_output:" \
+  python3 checks/liberty_model.py --model $out/model_load.lib --measured $out/model_measured.txt --tolerance $LIBERTY_MODEL_TOLERANCE
+
 # Add 50 ps to one input budget of the stand-alone SDC
 awk '
   /^set_input_delay .* -max / && !changed { $2 = sprintf("%.4f", $2 + 50); changed = 1 }
