@@ -17,6 +17,7 @@ namespace eval ::trunk {
   variable drain_reach_um 40.0
   variable bundle_gates 16
   variable repeater_offset_ps 30.0
+  variable early_lead_ps 10.0
   variable count 0
   variable designed_nets {}
   variable leaf_nets {}
@@ -612,7 +613,10 @@ proc ::trunk::tile_mean {} {
 }
 
 # Delay a pin by whole buffers until a measure reaches a target
-# Each round inserts the buffers that the last step's delay calls for, rounded down, so that it never overshoots by more than half a buffer.
+# Each round inserts the buffers that the last measured step calls for, rounded to the nearest, so that it overshoots
+# by at most half a buffer. The first round inserts only half of what the assumed 20 ps step calls for, since a buffer
+# on a long wire gives more. Run top-group-align inserted 9 buffers of 24 ps at once ahead of the early branch, which
+# took its registers 41 ps past the target.
 proc ::trunk::delay_until {iterm label target measure} {
   set step 20.0
   set added 0
@@ -622,6 +626,9 @@ proc ::trunk::delay_until {iterm label target measure} {
     set stages [expr {int(floor($gap / $step + 0.5))}]
     if {$stages <= 0} {
       break
+    }
+    if {$round == 0} {
+      set stages [expr {max(1, $stages / 2)}]
     }
     set stages [expr {min($stages, 12)}]
     ::trunk::delay_pin $iterm $stages $label
@@ -784,10 +791,12 @@ proc balance_trunk {insertion} {
     puts "trunk: $added buffers ahead of the own registers of [[$gate getInst] getName]"
   }
 
-  # Delay the early branches to the target
+  # Delay the early branches to just before the target
+  # Routing took the other port registers 26 ps earlier than the estimate and the early branch's registers only 10 ps
+  # in run top-group-align, so the branch aims a little ahead of the target.
   foreach iterm $::trunk::early {
     set below [::trunk::sinks_below $iterm]
-    set added [::trunk::delay_until $iterm early $target [list ::trunk::mean_arrival $below]]
+    set added [::trunk::delay_until $iterm early [expr {$target - $::trunk::early_lead_ps}] [list ::trunk::mean_arrival $below]]
     puts "trunk: $added buffers ahead of early branch [[$iterm getInst] getName]"
   }
 
