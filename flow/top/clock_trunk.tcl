@@ -782,6 +782,23 @@ proc balance_trunk {insertion} {
     puts "trunk: ladder round [expr {$round + 1}] moved $moved loads"
   }
 
+  # Delay the repeaters' gates that their ladder leaves short of the aim
+  # The ladders of taps 3 and 4 end below the repeaters' aim, which left the hold promise 1.4 ps short in run
+  # top-group-align. Only these gates get buffers of their own, since a trial that lengthened the ladders for every
+  # load overflowed global routing.
+  foreach load $loads {
+    lassign $load iterm
+    set offset [::trunk::offset $iterm]
+    if {$offset == 0.0} {
+      continue
+    }
+    set below [::trunk::sinks_below $iterm]
+    set before [::trunk::mean_arrival $below]
+    set added [::trunk::delay_until $iterm repeater [expr {$target + $offset}] [list ::trunk::mean_arrival $below]]
+    puts [format "trunk: repeater gate %s from %.1f to %.1f ps at SS by %d buffers, aim %.1f ps" \
+      [[$iterm getInst] getName] $before [::trunk::mean_arrival $below] $added [expr {$target + $offset}]]
+  }
+
   # Bring each early gate's own registers to those behind its inner gates
   foreach pair $::trunk::early_registers {
     lassign $pair buffer gate
