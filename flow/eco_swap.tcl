@@ -77,14 +77,14 @@ if {[sta::max_slew_violation_count] > 0} {
 }
 
 # Speed the capture clock of each hold miss
-# A hold miss on the routed wires needs a later launch or an earlier capture, and new cells cannot be routed here. The buffers that clock the capturing register are swapped to their SLVT twins, nearest first and at most three, while its path misses hold. A swap that costs setup is taken back. Run top-group-align left one scan path 3.3 ps short at FF behind a routed clock wire of 39.4 ps.
+# A hold miss on the routed wires needs a later launch or an earlier capture, and new cells cannot be routed here. The buffers and clock gates that clock the capturing register are swapped to their SLVT twins, nearest first and at most five, while its path misses hold. A swap that costs setup is taken back. Run top-group-align left one scan path 3.3 ps short at FF behind a routed clock wire of 39.4 ps, and run top-early-lead one 3.6 ps short behind two SLVT buffers and a clock gate.
 set hold_swaps 0
 for {set round 0} {$round < 20 && [sta::worst_slack_cmd min] < 0} {incr round} {
   set end [lindex [find_timing_paths -path_delay min -group_path_count 1 -sort_by_slack] 0]
   set endpoint [get_property $end endpoint]
   set clock [[[sta::sta_to_db_pin $endpoint] getInst] findITerm CLK]
   set swapped 0
-  for {set level 0} {$level < 3 && $clock ne "NULL" && [$clock getNet] ne "NULL"} {incr level} {
+  for {set level 0} {$level < 5 && $clock ne "NULL" && [$clock getNet] ne "NULL"} {incr level} {
     set driver ""
     foreach iterm [[$clock getNet] getITerms] {
       if {[$iterm isOutputSignal]} {
@@ -96,7 +96,12 @@ for {set round 0} {$round < 20 && [sta::worst_slack_cmd min] < 0} {incr round} {
     }
     set buffer [$driver getInst]
     set master [$buffer getMaster]
-    if {![regexp {^(BUF\w+)_ASAP7_75t_L$} [$master getName] -> base]} {
+    # Step over a buffer or gate that is SLVT already
+    if {[regexp {^(BUF|ICG)\w+_ASAP7_75t_SL$} [$master getName]]} {
+      set clock [$buffer findITerm [expr {[string match ICG* [$master getName]] ? "CLK" : "A"}]]
+      continue
+    }
+    if {![regexp {^((BUF|ICG)\w+)_ASAP7_75t_L$} [$master getName] -> base]} {
       break
     }
     set twin [[ord::get_db] findMaster ${base}_ASAP7_75t_SL]
@@ -113,14 +118,14 @@ for {set round 0} {$round < 20 && [sta::worst_slack_cmd min] < 0} {incr round} {
     if {[get_property [lindex [find_timing_paths -path_delay min -to $endpoint] 0] slack] >= 0} {
       break
     }
-    set clock [$buffer findITerm A]
+    set clock [$buffer findITerm [expr {[string match ICG* $base] ? "CLK" : "A"}]]
   }
   if {!$swapped} {
     break
   }
 }
 if {$hold_swaps > 0} {
-  puts [format "eco_swap: %d clock buffers swapped to SLVT ahead of hold misses, hold %.1f ps" $hold_swaps [expr {[sta::worst_slack_cmd min] * 1e12}]]
+  puts [format "eco_swap: %d clock buffers and gates swapped to SLVT ahead of hold misses, hold %.1f ps" $hold_swaps [expr {[sta::worst_slack_cmd min] * 1e12}]]
 }
 
 # Collect the swaps and stop on any other change
