@@ -28,6 +28,7 @@ signoff-top: signoff-tile final-top views-top tile-views
 	signoff run signoff/$(TOP).toml -j $(SIGNOFF_JOBS) $(RECORD); echo $$? > $(SIGNOFF_STATUS)/$(TOP).rc
 
 # Run the project's own checks
-signoff-checks: final-tile final-top
+# The view checks read the hand-off folder, so it is written first. The run of commit 8ded109 wrote them later and checked the last run's SDCs.
+signoff-checks: final-tile final-top views
 	@mkdir -p $(SIGNOFF_STATUS)
 	$(MAKE) -k checks; echo $$? > $(SIGNOFF_STATUS)/checks.rc
