@@ -70,7 +70,7 @@ Placement and routing layers
 ====================  ==========================================================
 Item                  Value
 ====================  ==========================================================
-Outline               453.330 x 462.780 um in run ``top-group-align``, from
+Outline               453.330 x 462.780 um in run ``top-early-lead``, from
                       the abstract's size
 West edge, M4         ``cand_*``, ``axi_*``, ``clk_core``, ``clk_cfg``,
                       ``rst_core_n``, ``rst_cfg_n``, ``scan_en``, ``scan_in``
@@ -133,19 +133,19 @@ insertion delay, from its clock pin to its registers, against the chip's
 registers that talk to the block. The timing models give it as their
 ``min_clock_tree_path`` and ``max_clock_tree_path``, without derate.
 
-The table gives them from the views of run ``top-group-align``, which is not
-signed off and is not a release. ``checks/integration_figures.py`` prints them
-again on any later run.
+The table gives them from the views of run ``top-early-lead``, whose top and
+tile give SIGNOFF PASS. ``checks/integration_figures.py`` prints them again on
+any later run.
 
 ===================  ======  ==============  ============
 Clock                Corner  Earliest (ps)   Latest (ps)
 ===================  ======  ==============  ============
-``clk_core``         SS      510.3           664.0
-``clk_core``         TT      392.4           513.7
-``clk_core``         FF      325.2           426.0
-``clk_cfg``          SS      58.8            120.3
-``clk_cfg``          TT      43.8            89.2
-``clk_cfg``          FF      35.3            71.6
+``clk_core``         SS      505.2           653.9
+``clk_core``         TT      387.5           501.9
+``clk_core``         FF      320.6           414.9
+``clk_cfg``          SS      58.8            120.5
+``clk_cfg``          TT      43.9            89.4
+``clk_cfg``          FF      35.3            71.8
 ===================  ======  ==============  ============
 
 Port budgets
@@ -191,21 +191,21 @@ The margin that the block leaves within these budgets is printed per
 interface by ``checks/integration_figures.py``, setup at SS and hold at FF.
 Inputs that the function never reads have no timed path and are left out.
 The scan ports are read in mode ``shift``, since ``scan_en`` holds them
-still in mode ``func``. On run ``top-group-align`` the drain output keeps
-65.6 ps of setup and 48.4 ps of hold within its budget.
+still in mode ``func``. On run ``top-early-lead`` the drain output keeps
+68.5 ps of setup and 49.4 ps of hold within its budget.
 
 =================  =====  =====  ======  ===========  ==========
 Interface          Mode   Ports  Unread  Setup at SS  Hold at FF
 =================  =====  =====  ======  ===========  ==========
-Candidate input    func   97     9       82.9         41.3
-Candidate ready    func   1      0       353.7        59.9
-Drain output       func   258    0       65.6         48.4
-Drain ready        func   1      0       110.3        42.4
-AXI4-Lite inputs   func   65     3       515.4        11.8
-AXI4-Lite outputs  func   41     0       597.5        22.5
+Candidate input    func   97     9       85.1         42.2
+Candidate ready    func   1      0       355.5        60.6
+Drain output       func   258    0       68.5         49.4
+Drain ready        func   1      0       114.4        41.4
+AXI4-Lite inputs   func   65     3       519.5        11.4
+AXI4-Lite outputs  func   41     0       596.3        23.4
 Scan inputs        shift  16     0       untimed      untimed
-Scan outputs       shift  16     0       6710.1       97.8
-Resets             func   2      0       318.8        untimed
+Scan outputs       shift  16     0       6705.6       100.3
+Resets             func   2      0       319.6        untimed
 =================  =====  =====  ======  ===========  ==========
 
 The scan inputs read as untimed in the stand-alone SDCs of mode ``shift``.

@@ -199,6 +199,16 @@ estimated from placement. Area is the standard-cell area without fill.
      - 0 in routing, none judged in the deck's 433 sampled windows
      - 8,322 (top cells)
      - :doc:`top_group_align`
+   * - top-early-lead
+     - ``globeflower_hbs``, delay rounds measured, early branch ahead of the target, repeater gates buffered
+     - Routed, GDS, sign-off from a clean checkout: SIGNOFF FAIL only on the stale ``clocks`` pending row; with the row removed, the release run of the record
+     - +8.3
+     - 0
+     - +0.3
+     - 0
+     - 0 in routing, none judged in the deck's 433 sampled windows
+     - 8,391 (top cells)
+     - :doc:`top_early_lead`
    * - top-split-leaves
      - ``globeflower_hbs``, spine on the nearest row, split clock leaves, locked repair rounds at global route
      - Routed, GDS, full sign-off: SIGNOFF FAIL (open: slack, clocks, electrical)

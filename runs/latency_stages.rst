@@ -1,8 +1,8 @@
-Latency stages of run top-group-align
-=====================================
+Latency stages of run top-early-lead
+====================================
 
 ``checks/latency.tcl`` counts the register stages of the broadcast and the
-stall on the final netlists of run ``top-group-align`` and run
+stall on the final netlists of run ``top-early-lead`` and run
 ``tile-eco-chain``, with every tile copy read by its path and its own SPEF,
 once at SS and once at FF. Each row gives the worst slack over all copies.
 The stage counts are 2 from the issue register to every operand register,
@@ -26,43 +26,43 @@ and ``latency_ff.csv``.
      - 16
      - +489.0
      - +89.5
-     - +688.3
+     - +688.4
      - +43.3
    * - stall
      - overlap register to stall register
      - 16
-     - +205.2
-     - +206.0
-     - +483.6
-     - +109.5
+     - +197.4
+     - +199.1
+     - +479.9
+     - +103.7
    * - stall
      - stall register to tile enables
      - 16
-     - +103.7
-     - +290.4
-     - +450.9
-     - +128.1
+     - +119.6
+     - +271.6
+     - +457.0
+     - +117.1
    * - stall
      - stall register to spine enables
      - 1
-     - +105.5
-     - +66.3
-     - +464.1
-     - +28.4
+     - +115.1
+     - +62.1
+     - +471.3
+     - +26.2
    * - broadcast
      - issue register to repeater
      - 4
-     - +562.5
-     - +30.1
-     - +731.4
-     - +9.7
+     - +565.8
+     - +30.3
+     - +725.0
+     - +7.3
    * - broadcast
      - repeater to operand register
      - 16
-     - +375.4
-     - +121.5
-     - +585.8
-     - +41.3
+     - +361.5
+     - +133.2
+     - +583.8
+     - +52.6
 
-Every slack is positive. The run itself is not signed off
-(:doc:`top_group_align`), so this is not the release run's table.
+Every slack is positive. The run is the one that the sign-off run of
+:doc:`top_early_lead` judged.

@@ -317,3 +317,7 @@ What is open
 * The top's timing models differ from the timing run by up to 4.67 ps on
   12 ``clk_cfg`` outputs. The output paths of the run and the model use the
   same driver and the same 5 fF load, and the cause was not traced.
+
+Run ``top-early-lead`` (:doc:`top_early_lead`) takes up these items. The
+model difference there turned out to be the check's, which read the model's
+table without the output pin's own capacitance.

@@ -9,58 +9,62 @@ global stall. Each finished bin leaves on a 256-bit stream to the compositor.
 The block is built in ASAP7 for 1.06 GHz (943 ps) at SS, 0.63 V, 100 C, with
 hold at FF.
 
-![Routed top level (run top-group-align): the top's cells in the spine, the channels and the east margin, around the sixteen splat_tile copies](doc/images/top_final.png)
+![Routed top level (run top-early-lead): the top's cells in the spine, the channels and the east margin, around the sixteen splat_tile copies](doc/images/top_final.png)
 
 ## Status
 
-The block is **not signed off**, and no release has been tagged.
+Both levels give **SIGNOFF PASS** on run `top-early-lead`, with the release
+bars. The block is still **not signed off** as the specification defines it,
+since two of the project's own checks fail, and no release has been tagged.
 
-The tile is signed off. Run `tile-eco-chain` (flow of commit `55f32a4`)
-builds it at the specification's 58% utilization on a 96.12 um outline,
-9,239 um2 against its 9,300 um2 goal, and its full sign-off run gives
-**SIGNOFF PASS** with 27 checks, at +2.8 ps of setup at SS and +3.5 ps of
-hold at FF. A run with the release bars on the same build passes too
-([runs/splat_tile_eco_chain.rst](runs/splat_tile_eco_chain.rst)).
+The tile is unchanged since run `tile-eco-chain` (flow of commit `55f32a4`),
+built at the specification's 58% utilization on a 96.12 um outline,
+9,239 um2 against its 9,300 um2 goal, at +2.8 ps of setup at SS and +3.5 ps
+of hold at FF ([runs/splat_tile_eco_chain.rst](runs/splat_tile_eco_chain.rst)).
 
-The top (run `top-group-align`, flow of commit `ce87566`) is built on that
+The top (run `top-early-lead`, flow of commit `8ded109`) is built on that
 tile's views with the designed `clk_core` trunk. Its outline, 453.3 x
 462.8 um, is 209,792 um2, under the 210,000 um2 goal. Its detailed routing
-ends with no violation, and setup passes at +14.4 ps at SS after the swap
-ECO. Its full sign-off run gives **SIGNOFF FAIL** with 27 checks passed.
-Its `electrical` check failed only on its stale pending row, since no slew
-or capacitance limit is missed any more, and the row is removed. It stays
-open on two classes. Hold missed by 3.3 ps at FF on one scan endpoint, whose
-capture clock arrives late over a long routed clock wire, and two of the 724
-port registers miss port skew by up to 17.8 ps at SS, configuration shadow
-registers that arrive 65.0 ps after the mean. The swap ECO now also swaps
-the two clock buffers ahead of that endpoint to SLVT. Rebuilt from the swap
-ECO on (flow of commit `df22179`), the top's full sign-off run gives
-**SIGNOFF OPEN** with 29 checks passed, hold +1.6 ps at FF and setup
-+14.4 ps at SS. Only `clocks` stays open, on the same port skew of 65.0 ps.
-[runs/top_group_align.rst](runs/top_group_align.rst) gives the figures.
+ends with no violation, and after the threshold-swap ECO it keeps +8.3 ps of
+setup at SS and +0.3 ps of hold at FF. The early branch to the configuration
+shadow registers now lands before the tiles' target instead of 41 ps past
+it, which brings every port register within the port skew limit, and the
+broadcast repeaters' later clock keeps the 14 ps hold promise in all 16
+tiles ([runs/top_early_lead.rst](runs/top_early_lead.rst)).
 
-`signoff/pending` lists every miss with its figure, cause and the attempts
-made.
+One `make signoff RECORD=--record` from a clean checkout of commit
+`8ded109` gave **SIGNOFF PASS** on the tile with 26 checks, and on the top
+**SIGNOFF FAIL** with 28 checks passed, failed only on its `clocks` pending
+row, since nothing under that row failed any more. With the row removed
+(commit `ce52c9e`), `signoff run --release` on the same build gives
+**SIGNOFF PASS** on the top with 31 checks and on the tile with 28.
+runs/signoff.csv holds the figures of the clean-checkout run.
+
+Two of the project's own checks fail, and `signoff/pending` lists them with
+their figures, causes and attempts. The flat `clk_core` skew across the top
+and all tiles is 128.6 ps at SS against the specification's 100 ps (83.2 ps
+at FF passes), and the tile's final utilization is 58.2% against 58%.
+Release 1.0 waits for both.
 
 ## Targets and results
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock at SS | 943 ps | Tile +2.8 ps, top +14.4 ps, routed, extracted and signed off | `tile-eco-chain`, `top-group-align` in [runs](runs/index.rst) |
-| Hold at FF | no violation | Tile +3.5 ps; top +1.6 ps after the clock-buffer swap | `tile-eco-chain`, `top-group-align` rebuilt from the swap ECO |
-| Size | about 400,000 placed cells | 689,121 (16 x 39,760 tile, 52,961 top, without fill) | `tile-eco-chain`, `top-group-align` |
+| Core clock at SS | 943 ps | Tile +2.8 ps, top +8.3 ps, routed, extracted and signed off | `tile-eco-chain`, `top-early-lead` in [runs](runs/index.rst) |
+| Hold at FF | no violation | Tile +3.5 ps, top +0.3 ps after the swap ECO | `tile-eco-chain`, `top-early-lead` |
+| Size | about 400,000 placed cells | 690,069 (16 x 39,760 tile, 53,909 top, without fill) | `tile-eco-chain`, `top-early-lead` |
 | Lanes per tile | 2 to 4 | 2, nearest the planned size | [lanes sizing](runs/lanes_sizing.rst) |
-| Tile utilization | 58% final | 58.2% routed (5,138 um2 of cells in an 8,828 um2 core) | `tile-eco-chain` |
+| Tile utilization | 58% final | 58.2% routed (5,138 um2 of cells in an 8,828 um2 core), unmet | `tile-eco-chain` |
 | Tile outline | 9,300 um2 at most | 9,239 um2, 96.12 um square | `tile-eco-chain` |
-| Top outline | 210,000 um2 at most | 209,792 um2, 453.3 x 462.8 um | `top-group-align` |
-| Channels between tiles | 12 um at most | 10.15 um between columns, 11.88 um between rows | `top-group-align` |
-| Skew on `clk_core` | 100 ps | 133.7 ps at SS, 88.8 ps at FF, flat on the final netlists | `top-group-align` |
-| SLVT share | 25% at most | 2.2% tile, 0.3% top | `tile-eco-chain`, `top-group-align` |
-| Static IR drop | 1.0% tile, 1.5% top | both pass sign-off's `ir` | `tile-eco-chain`, `top-group-align` |
+| Top outline | 210,000 um2 at most | 209,792 um2, 453.3 x 462.8 um | `top-early-lead` |
+| Channels between tiles | 12 um at most | 10.15 um between columns, 11.88 um between rows | `top-early-lead` |
+| Skew on `clk_core` | 100 ps | 128.6 ps at SS (unmet), 83.2 ps at FF, flat on the final netlists; port skew within the sign-off limit at every corner | `top-early-lead` |
+| SLVT share | 25% at most | 2.2% tile, 0.2% top | `tile-eco-chain`, `top-early-lead` |
+| Static IR drop | 1.0% tile, 1.5% top | both pass sign-off's `ir` | `tile-eco-chain`, `top-early-lead` |
 | Conflict stalls, portrait workload | 15% of issue cycles at most | 0.000%; 38.4% in the directed stress case, where two lanes cap it at 50% | bench `test=workload`, `test=stress`, [stall stress](runs/stall_stress.rst) |
-| Broadcast latency | 3 cycles at most, equal for all tiles | 2 register stages in all 16 tiles, slack positive at SS and FF | `top-group-align`, [latency stages](runs/latency_stages.rst) |
-| Stall latency | 3 cycles at most after the check | edge h+3 suppressed in all 16 tiles, slack positive at SS and FF | `top-group-align`, [latency stages](runs/latency_stages.rst) |
-| Scan chains | 4 in each tile, 16 at the top | 16 top chains of 4,365 to 4,366 flops flushed on the final flat netlist | `top-group-align`, [run record](runs/top_group_align.rst) |
+| Broadcast latency | 3 cycles at most, equal for all tiles | 2 register stages in all 16 tiles, slack positive at SS and FF | `top-early-lead`, [latency stages](runs/latency_stages.rst) |
+| Stall latency | 3 cycles at most after the check | edge h+3 suppressed in all 16 tiles, slack positive at SS and FF | `top-early-lead`, [latency stages](runs/latency_stages.rst) |
+| Scan chains | 4 in each tile, 16 at the top | 16 top chains of 4,365 to 4,366 flops flushed on the final flat netlist | `top-early-lead`, [run record](runs/top_early_lead.rst) |
 
 ## RTL freeze
 
@@ -90,7 +94,7 @@ SIGNOFF PASS signs a level off. The ASAP7 platform is read from
 | `make final-top views-top` | The top's scan chains, clock trees, routing, threshold-swap ECO, fill, GDS, extracted timing and timing models |
 | `make final-top TOP_ECO=repair` | The same with the repair ECO, which routes again after its repair and takes over an hour at the top |
 | `make views` | The hand-off folder `build/handoff`: GDS, abstracts, timing models, netlists, SPEF and stand-alone SDCs of both levels, with a manifest |
-| `make signoff` | Both levels to GDS, `signoff run` on the tile and then the top, and the project's own checks |
+| `make signoff` | Both levels to GDS, `signoff run` on the tile and then the top, the hand-off views, and the project's own checks on them |
 | `make checks` | The own checks on the final views: flat timing and skew, the broadcast hold promise, latency stages and their slack, tile position ties, SLVT share, final floorplans and M7 keep-out, scan shift through every chain, four-state reset, and each hand-off view against its source |
 | `make checks-selftest` | Each own check run on a planted fault, which it must fail |
 | `make images` | The final pictures of both levels, 600 pixels wide, into `doc/images` |
@@ -119,5 +123,7 @@ lanes, are in [runs/mutants.rst](runs/mutants.rst).
 
 ## History
 
-No release has been tagged. Release 1.0 waits for SIGNOFF PASS at both
-levels from one `make signoff` on a clean checkout.
+No release has been tagged. Both levels give SIGNOFF PASS with the release
+bars on commit `ce52c9e` (run `top-early-lead`). Release 1.0 waits for the
+two own checks that still fail, the flat skew at SS and the tile's
+utilization.
