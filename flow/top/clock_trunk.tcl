@@ -1034,3 +1034,128 @@ proc split_clock_leaves {limit_ps span_um} {
   }
   puts "trunk: split $split clock nets over $limit_ps ps at SS with $added buffers"
 }
+
+# Give the clock input of a clock cell
+proc ::trunk::clock_input {inst} {
+  foreach name {A CLK} {
+    set iterm [$inst findITerm $name]
+    if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
+      return $iterm
+    }
+  }
+  return "NULL"
+}
+
+# Give the driver instance of a net, or NULL
+proc ::trunk::net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return "NULL"
+}
+
+# Bring outlying leaves into the window around the tiles' registers
+# The ladders balance each tap load's mean, but the spread below one load reached 71 ps at SS in run top-early-lead: the
+# depth sorter's payload registers in the channel at x 111 um sat one split buffer and 60 um of leaf wire behind their
+# neighbours, and the tap 2 and tap 3 ladders ended 40 to 55 ps short for their register leaves. Each register's driver
+# is judged by its sinks. A late leaf moves its input up one level of its own tree, which stays behind the same gates,
+# and a parent left without loads is removed. An early leaf, or a gate whose sinks are all early, gets delay buffers ahead of it. The repeaters' gates keep their
+# offset for the broadcast promise, so their registers are left out.
+proc trim_clock_leaves {low_ps high_ps} {
+  set block [ord::get_db_block]
+  set target [::trunk::tile_mean]
+  set low [expr {$target + $low_ps}]
+  set high [expr {$target + $high_ps}]
+
+  # Leave out the repeaters' registers
+  set kept {}
+  foreach inst [$block getInsts] {
+    if {[string match {gen_quadrant*u_repeater_gate*} [$inst getName]] && [string match ICG* [[$inst getMaster] getName]]} {
+      foreach iterm [::trunk::sinks_below [::trunk::clock_input $inst]] {
+        dict set kept [[$iterm getInst] getName] 1
+      }
+    }
+  }
+
+  for {set round 1} {$round <= 4} {incr round} {
+    ::trunk::update
+
+    # Group the registers by the driver of their clock pin
+    set groups {}
+    foreach pin [sta::all_registers -clock_pins] {
+      lassign [sta::sta_to_db_pin $pin] iterm bterm
+      if {$iterm eq "NULL" || $iterm eq "" || [[[$iterm getInst] getMaster] isBlock]} {
+        continue
+      }
+      if {[dict exists $kept [[$iterm getInst] getName]]} {
+        continue
+      }
+      set time [::trunk::arrival [::trunk::pin_name $iterm]]
+      if {$time eq ""} {
+        continue
+      }
+      set driver [::trunk::net_driver [$iterm getNet]]
+      if {$driver eq "NULL"} {
+        continue
+      }
+      dict lappend groups [$driver getName] $time
+    }
+
+    # Judge each group against the window
+    set lifted 0
+    set delayed 0
+    set spread {1e9 -1e9}
+    dict for {name times} $groups {
+      set earliest [tcl::mathfunc::min {*}$times]
+      set latest [tcl::mathfunc::max {*}$times]
+      lset spread 0 [expr {min([lindex $spread 0], $earliest)}]
+      lset spread 1 [expr {max([lindex $spread 1], $latest)}]
+      set driver [$block findInst $name]
+      set input [::trunk::clock_input $driver]
+      if {$input eq "NULL"} {
+        continue
+      }
+      set cell [[$driver getMaster] getName]
+      if {$latest > $high + 2.0 && $earliest - 25.0 > $low} {
+        # Lift a late leaf to its parent's input net
+        if {![string match BUF* $cell]} {
+          continue
+        }
+        set parent [::trunk::net_driver [$input getNet]]
+        if {$parent eq "NULL" || ![string match BUF* [[$parent getMaster] getName]]} {
+          continue
+        }
+        if {[string match clktrunk_* [$parent getName]] && ![string match clktrunk_split_* [$parent getName]]} {
+          continue
+        }
+        # Remove the parent when this leaf is its only load
+        set net [$input getNet]
+        ::trunk::move_load $input [[::trunk::clock_input $parent] getNet]
+        if {[llength [$net getITerms]] == 1} {
+          [::trunk::clock_input $parent] disconnect
+          odb::dbInst_destroy $parent
+          odb::dbNet_destroy $net
+        }
+        incr lifted
+      } elseif {$earliest < $low - 4.0 && $latest + 15.0 < $high} {
+        # Delay an early leaf, or a gate that drives registers alone
+        if {[string match ICG* $cell]} {
+          set output [::trunk::gate_output $driver]
+          if {[llength [::trunk::sinks_below $input]] != [llength [$output getITerms]] - 1} {
+            continue
+          }
+        }
+        set stages [expr {max(1, min(3, int(floor(($low - $earliest) / 18.0 + 0.5))))}]
+        ::trunk::delay_pin $input $stages trim
+        incr delayed
+      }
+    }
+    puts [format "trunk: trim round %d, registers %.1f to %.1f ps at SS against %.1f to %.1f, lifted %d leaves, delayed %d" \
+      $round {*}$spread $low $high $lifted $delayed]
+    if {!$lifted && !$delayed} {
+      break
+    }
+  }
+}

@@ -46,6 +46,12 @@ split_clock_leaves 55.0 40.0
 # Bring the drain_ready group to the other port registers
 # The margin of 10 ps keeps the group just ahead of their mean, since routing took it 6 ps further ahead in run top-split-leaves.
 align_drain_group 10.0
+
+# Bring the outlying leaves into the window
+# The window on the estimate is 30 ps either side of the tiles' mean. Routing took compact leaves 30 to 39 ps earlier and
+# the long channel leaves only 8 ps in run top-early-lead, against a flat limit of 100 ps with the tiles over 61 ps.
+trim_clock_leaves -30.0 30.0
+repair_clock_slew 55.0
 detailed_placement
 estimate_parasitics -placement
 report_stage cts_tree
