@@ -209,6 +209,16 @@ estimated from placement. Area is the standard-cell area without fill.
      - 0 in routing, none judged in the deck's 433 sampled windows
      - 8,391 (top cells)
      - :doc:`top_early_lead`
+   * - top-trim-leaves
+     - ``globeflower_hbs``, outlying clock leaves trimmed into a window about the tiles' registers
+     - Routed, GDS, sign-off from a clean checkout: tile SIGNOFF PASS, top SIGNOFF OPEN (open: electrical)
+     - +9.1
+     - 0
+     - +0.5
+     - 0
+     - 0 in routing, none judged in the deck's 433 sampled windows
+     - 8,396 (top cells)
+     - :doc:`top_trim_leaves`
    * - top-split-leaves
      - ``globeflower_hbs``, spine on the nearest row, split clock leaves, locked repair rounds at global route
      - Routed, GDS, full sign-off: SIGNOFF FAIL (open: slack, clocks, electrical)

@@ -1,8 +1,8 @@
-Latency stages of run top-early-lead
-====================================
+Latency stages of run top-trim-leaves
+=====================================
 
 ``checks/latency.tcl`` counts the register stages of the broadcast and the
-stall on the final netlists of run ``top-early-lead`` and run
+stall on the final netlists of run ``top-trim-leaves`` and run
 ``tile-eco-chain``, with every tile copy read by its path and its own SPEF,
 once at SS and once at FF. Each row gives the worst slack over all copies.
 The stage counts are 2 from the issue register to every operand register,
@@ -31,38 +31,38 @@ and ``latency_ff.csv``.
    * - stall
      - overlap register to stall register
      - 16
-     - +197.4
-     - +199.1
-     - +479.9
-     - +103.7
+     - +191.5
+     - +193.9
+     - +480.6
+     - +96.6
    * - stall
      - stall register to tile enables
      - 16
-     - +119.6
-     - +271.6
-     - +457.0
-     - +117.1
+     - +126.8
+     - +271.0
+     - +467.4
+     - +118.0
    * - stall
      - stall register to spine enables
      - 1
-     - +115.1
-     - +62.1
-     - +471.3
-     - +26.2
+     - +114.4
+     - +60.3
+     - +467.5
+     - +24.6
    * - broadcast
      - issue register to repeater
      - 4
-     - +565.8
-     - +30.3
-     - +725.0
-     - +7.3
+     - +560.3
+     - +28.2
+     - +705.2
+     - +3.3
    * - broadcast
      - repeater to operand register
      - 16
-     - +361.5
-     - +133.2
-     - +583.8
-     - +52.6
+     - +351.9
+     - +126.7
+     - +572.5
+     - +45.8
 
 Every slack is positive. The run is the one that the sign-off run of
-:doc:`top_early_lead` judged.
+:doc:`top_trim_leaves` judged.

@@ -9,62 +9,66 @@ global stall. Each finished bin leaves on a 256-bit stream to the compositor.
 The block is built in ASAP7 for 1.06 GHz (943 ps) at SS, 0.63 V, 100 C, with
 hold at FF.
 
-![Routed top level (run top-early-lead): the top's cells in the spine, the channels and the east margin, around the sixteen splat_tile copies](doc/images/top_final.png)
+![Routed top level (run top-trim-leaves): the top's cells in the spine, the channels and the east margin, around the sixteen splat_tile copies](doc/images/top_final.png)
 
 ## Status
 
-Both levels give **SIGNOFF PASS** on run `top-early-lead`, with the release
-bars. The block is still **not signed off** as the specification defines it,
-since two of the project's own checks fail, and no release has been tagged.
+The block is **not signed off**. The tile gives SIGNOFF PASS, the top's
+sign-off is open on its `electrical` check, and no release has been tagged.
 
 The tile is unchanged since run `tile-eco-chain` (flow of commit `55f32a4`),
 built at the specification's 58% utilization on a 96.12 um outline,
 9,239 um2 against its 9,300 um2 goal, at +2.8 ps of setup at SS and +3.5 ps
 of hold at FF ([runs/splat_tile_eco_chain.rst](runs/splat_tile_eco_chain.rst)).
 
-The top (run `top-early-lead`, flow of commit `8ded109`) is built on that
+The top (run `top-trim-leaves`, flow of commit `85b5d34`) is built on that
 tile's views with the designed `clk_core` trunk. Its outline, 453.3 x
-462.8 um, is 209,792 um2, under the 210,000 um2 goal. Its detailed routing
-ends with no violation, and after the threshold-swap ECO it keeps +8.3 ps of
-setup at SS and +0.3 ps of hold at FF. The early branch to the configuration
-shadow registers now lands before the tiles' target instead of 41 ps past
-it, which brings every port register within the port skew limit, and the
-broadcast repeaters' later clock keeps the 14 ps hold promise in all 16
-tiles ([runs/top_early_lead.rst](runs/top_early_lead.rst)).
+462.8 um, is 209,792 um2, under the 210,000 um2 goal. The tree stage now
+brings the top's outlying register leaves into a window about the tiles'
+registers, which takes the flat `clk_core` skew at SS from 128.6 ps to
+89.3 ps, within the specification's 100 ps. Detailed routing ends with no
+violation, and after the threshold-swap ECO the top keeps +9.1 ps of setup
+at SS and +0.5 ps of hold at FF. Three of its routed nets, though, give
+edges of up to 338 ps at their far pins against the 320 ps limit, which the
+swap ECO cannot repair
+([runs/top_trim_leaves.rst](runs/top_trim_leaves.rst)).
 
 One `make signoff RECORD=--record` from a clean checkout of commit
-`8ded109` gave **SIGNOFF PASS** on the tile with 26 checks, and on the top
-**SIGNOFF FAIL** with 28 checks passed, failed only on its `clocks` pending
-row, since nothing under that row failed any more. With the row removed
-(commit `ce52c9e`), `signoff run --release` on the same build gives
-**SIGNOFF PASS** on the top with 31 checks and on the tile with 28.
-runs/signoff.csv holds the figures of the clean-checkout run.
+`7041212`, which shares the build folder and rebuilt nothing, gave
+**SIGNOFF PASS** on the tile with 26 checks, and **SIGNOFF OPEN** on the
+top with 28 checks passed and `electrical` open on its pending row.
+runs/signoff.csv holds the figures of that run. The release bars were not
+run on this top, since an open item fails them.
 
-Two of the project's own checks fail, and `signoff/pending` lists them with
-their figures, causes and attempts. The flat `clk_core` skew across the top
-and all tiles is 128.6 ps at SS against the specification's 100 ps (83.2 ps
-at FF passes), and the tile's final utilization is 58.2% against 58%.
-Release 1.0 waits for both.
+Of the project's own checks, the flat skew now passes at SS (89.3 ps) and
+FF (66.7 ps). Two fail. The tile's final utilization is 58.2% against 58%,
+and the top's timing model gives an earliest falling-edge clock arrival of
+309.4 ps at SS where the timing run reads 549.9 ps.
+
+`signoff/pending` lists each miss with its figure and cause. The top's slew
+misses need the repair ECO, which buffers the three nets and routes only the
+changed nets again. It ran on a copy of this run and was stopped in its
+router's second pass after 1 h 36 min.
 
 ## Targets and results
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock at SS | 943 ps | Tile +2.8 ps, top +8.3 ps, routed, extracted and signed off | `tile-eco-chain`, `top-early-lead` in [runs](runs/index.rst) |
-| Hold at FF | no violation | Tile +3.5 ps, top +0.3 ps after the swap ECO | `tile-eco-chain`, `top-early-lead` |
-| Size | about 400,000 placed cells | 690,069 (16 x 39,760 tile, 53,909 top, without fill) | `tile-eco-chain`, `top-early-lead` |
+| Core clock at SS | 943 ps | Tile +2.8 ps, top +9.1 ps, routed, extracted and checked flat | `tile-eco-chain`, `top-trim-leaves` in [runs](runs/index.rst) |
+| Hold at FF | no violation | Tile +3.5 ps, top +0.5 ps after the swap ECO | `tile-eco-chain`, `top-trim-leaves` |
+| Size | about 400,000 placed cells | 690,202 (16 x 39,760 tile, 54,042 top, without fill) | `tile-eco-chain`, `top-trim-leaves` |
 | Lanes per tile | 2 to 4 | 2, nearest the planned size | [lanes sizing](runs/lanes_sizing.rst) |
 | Tile utilization | 58% final | 58.2% routed (5,138 um2 of cells in an 8,828 um2 core), unmet | `tile-eco-chain` |
 | Tile outline | 9,300 um2 at most | 9,239 um2, 96.12 um square | `tile-eco-chain` |
-| Top outline | 210,000 um2 at most | 209,792 um2, 453.3 x 462.8 um | `top-early-lead` |
-| Channels between tiles | 12 um at most | 10.15 um between columns, 11.88 um between rows | `top-early-lead` |
-| Skew on `clk_core` | 100 ps | 128.6 ps at SS (unmet), 83.2 ps at FF, flat on the final netlists; port skew within the sign-off limit at every corner | `top-early-lead` |
-| SLVT share | 25% at most | 2.2% tile, 0.2% top | `tile-eco-chain`, `top-early-lead` |
-| Static IR drop | 1.0% tile, 1.5% top | both pass sign-off's `ir` | `tile-eco-chain`, `top-early-lead` |
+| Top outline | 210,000 um2 at most | 209,792 um2, 453.3 x 462.8 um | `top-trim-leaves` |
+| Channels between tiles | 12 um at most | 10.15 um between columns, 11.88 um between rows | `top-trim-leaves` |
+| Skew on `clk_core` | 100 ps | 89.3 ps at SS, 66.7 ps at FF, flat on the final netlists; port skew within the sign-off limit at every corner | `top-trim-leaves` |
+| SLVT share | 25% at most | 2.2% tile, 0.3% top | `tile-eco-chain`, `top-trim-leaves` |
+| Static IR drop | 1.0% tile, 1.5% top | both pass sign-off's `ir` | `tile-eco-chain`, `top-trim-leaves` |
 | Conflict stalls, portrait workload | 15% of issue cycles at most | 0.000%; 38.4% in the directed stress case, where two lanes cap it at 50% | bench `test=workload`, `test=stress`, [stall stress](runs/stall_stress.rst) |
-| Broadcast latency | 3 cycles at most, equal for all tiles | 2 register stages in all 16 tiles, slack positive at SS and FF | `top-early-lead`, [latency stages](runs/latency_stages.rst) |
-| Stall latency | 3 cycles at most after the check | edge h+3 suppressed in all 16 tiles, slack positive at SS and FF | `top-early-lead`, [latency stages](runs/latency_stages.rst) |
-| Scan chains | 4 in each tile, 16 at the top | 16 top chains of 4,365 to 4,366 flops flushed on the final flat netlist | `top-early-lead`, [run record](runs/top_early_lead.rst) |
+| Broadcast latency | 3 cycles at most, equal for all tiles | 2 register stages in all 16 tiles, slack positive at SS and FF | `top-trim-leaves`, [latency stages](runs/latency_stages.rst) |
+| Stall latency | 3 cycles at most after the check | edge h+3 suppressed in all 16 tiles, slack positive at SS and FF | `top-trim-leaves`, [latency stages](runs/latency_stages.rst) |
+| Scan chains | 4 in each tile, 16 at the top | 16 top chains of 4,365 to 4,366 flops flushed on the final flat netlist | `top-trim-leaves`, [run record](runs/top_trim_leaves.rst) |
 
 ## RTL freeze
 
@@ -123,7 +127,8 @@ lanes, are in [runs/mutants.rst](runs/mutants.rst).
 
 ## History
 
-No release has been tagged. Both levels give SIGNOFF PASS with the release
-bars on commit `ce52c9e` (run `top-early-lead`). Release 1.0 waits for the
-two own checks that still fail, the flat skew at SS and the tile's
-utilization.
+No release has been tagged. Both levels gave SIGNOFF PASS with the release
+bars on commit `ce52c9e` (run `top-early-lead`), whose flat skew at SS was
+128.6 ps. Run `top-trim-leaves` (commit `7041212`) brings the skew within
+the limit and leaves the top's `electrical` check open. Release 1.0 waits
+for the top's slew, the tile's utilization and the top's timing model.
