@@ -278,7 +278,7 @@ views``.
    * - Abstracts of both levels
      - Pass
    * - Timing models
-     - Fail for the top at SS and TT on ``min_clock_tree_path`` of the falling ``clk_core`` edge; every other arc of every model passes
+     - Fail for the top at SS and TT on ``min_clock_tree_path`` of ``clk_core``; every other arc of every model passes
    * - Stand-alone SDCs
      - Pass
 
@@ -287,10 +287,19 @@ The model check reads::
    FAIL liberty_model min_clock_tree: 4 arcs within 3 ps of the timing run, largest difference -240.57 ps at clk_core fall (model 309.37 ps, run 549.94 ps)
    FAIL liberty_model min_clock_tree: 4 arcs within 3 ps of the timing run, largest difference -171.68 ps at clk_core fall (model 246.83 ps, run 418.51 ps)
 
-The rising edge agrees, and the same check passed on the last run. The
-check takes the earliest falling-edge arrival over every register clock
-pin, with each tile's own insertion added, less half a period. Which pin
-``write_timing_model`` takes for the falling edge was not traced.
+The rising edge of the same arc misses too (293.7 ps in the model at SS),
+and the check reports the larger difference. The check takes the earliest
+arrival over every register clock pin, with each tile's own insertion added
+at its clock pin. A session set up as the view stage sets it up (slow
+libraries, the tile's slow model, the SDC and the slow SPEF) lists the tile
+clock pins first, at 289.8 ps and later at SS, without that insertion::
+
+   probe: rise u_tile_r1_c3/clk_core 289.773895
+   probe: rise u_tile_r2_c3/clk_core 291.426361
+
+So the model's figure matches a tile pin taken without the tile's insertion.
+The last run's model gave 505.2 ps, a top register, on the same tile model.
+Why ``write_timing_model`` takes the tile pin on this run was not traced.
 
 What is open
 ------------
@@ -298,7 +307,8 @@ What is open
 * The top's ``electrical`` check: slew over 320 ps at the far pins of
   net6187, net6132 and net6809, up to 338.1 ps at FF. The repair ECO that
   buffers them did not finish in this run.
-* The top's timing model on the falling ``clk_core`` edge at SS and TT.
+* The top's timing model, whose earliest ``clk_core`` insertion delay at SS
+  and TT matches a tile clock pin without the tile's own insertion.
 * The tile's final utilization, 58.2% against 58%, unchanged since run
   ``tile-eco-chain``.
 * Hold at FF passes by 0.5 ps after four clock cells were swapped to SLVT.

@@ -42,8 +42,8 @@ run on this top, since an open item fails them.
 
 Of the project's own checks, the flat skew now passes at SS (89.3 ps) and
 FF (66.7 ps). Two fail. The tile's final utilization is 58.2% against 58%,
-and the top's timing model gives an earliest falling-edge clock arrival of
-309.4 ps at SS where the timing run reads 549.9 ps.
+and the top's timing model gives an earliest `clk_core` insertion delay of
+309.4 ps on the falling edge at SS where the timing run reads 549.9 ps.
 
 `signoff/pending` lists each miss with its figure and cause. The top's slew
 misses need the repair ECO, which buffers the three nets and routes only the
