@@ -21,9 +21,9 @@ TILE_SCAN_CHAINS = 4
 # The top routes up to M7, whose kept tracks the floorplan has already blocked.
 TOP_SETUP_MARGIN = 10
 TOP_HOLD_MARGIN = 10
-# Repair slew and capacitance at global route within 20% and 10% of their limits
-# Detailed routing added up to 12% to the slew of the scan-enable nets in run top-split-leaves, and 2% to one pin's load.
-TOP_REPAIR_SLEW_MARGIN = 20
+# Repair slew and capacitance at global route within 35% and 10% of their limits
+# Detailed routing added up to 12% to the slew of the scan-enable nets in run top-split-leaves, and 2% to one pin's load. In run top-trim-leaves three long nets of the depth sorter and the broadcast passed a 20% margin here and read up to 338 ps at their far pins once routed, a third over the estimate, so the margin is 35%.
+TOP_REPAIR_SLEW_MARGIN = 35
 TOP_REPAIR_CAP_MARGIN = 10
 TOP_ECO_SETUP_MARGIN = 0
 TOP_ECO_HOLD_MARGIN = 5
