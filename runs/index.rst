@@ -219,6 +219,16 @@ estimated from placement. Area is the standard-cell area without fill.
      - 0 in routing, none judged in the deck's 433 sampled windows
      - 8,396 (top cells)
      - :doc:`top_trim_leaves`
+   * - top-slew-margin
+     - ``globeflower_hbs``, global routing repairs slew within 35% of the limit, rebuilt from an empty build folder
+     - Routed, GDS, sign-off: tile SIGNOFF PASS, top sign-off rerun without the stale electrical row, verdict not yet in
+     - +12.4
+     - 0
+     - +1.5
+     - 0
+     - 0 in routing
+     - 8,426 (top cells)
+     - :doc:`top_slew_margin`
    * - top-split-leaves
      - ``globeflower_hbs``, spine on the nearest row, split clock leaves, locked repair rounds at global route
      - Routed, GDS, full sign-off: SIGNOFF FAIL (open: slack, clocks, electrical)

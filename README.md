@@ -9,60 +9,61 @@ global stall. Each finished bin leaves on a 256-bit stream to the compositor.
 The block is built in ASAP7 for 1.06 GHz (943 ps) at SS, 0.63 V, 100 C, with
 hold at FF.
 
-![Routed top level (run top-trim-leaves): the top's cells in the spine, the channels and the east margin, around the sixteen splat_tile copies](doc/images/top_final.png)
+![Routed top level (run top-slew-margin): the top's cells in the spine, the channels and the east margin, around the sixteen splat_tile copies](doc/images/top_final.png)
 
 ## Status
 
-The block is **not signed off**. The tile gives SIGNOFF PASS, the top's
-sign-off is open on its `electrical` check, and no release has been tagged.
+The tile gives **SIGNOFF PASS** and the top's sign-off is running again in
+run `top-slew-margin`, built from an
+empty build folder on a new machine at commit `c11d7b9`. The stages ran as
+their own make targets up to the top's global routing, whose database came
+from the same command run beside the old margin's and was then taken in,
+and `make signoff` built the rest. No release has been tagged, since two of
+the project's own checks still fail.
 
-The tile is unchanged since run `tile-eco-chain` (flow of commit `55f32a4`),
-built at the specification's 58% utilization on a 96.12 um outline,
-9,239 um2 against its 9,300 um2 goal, at +2.8 ps of setup at SS and +3.5 ps
-of hold at FF ([runs/splat_tile_eco_chain.rst](runs/splat_tile_eco_chain.rst)).
+The tile is unchanged since run `tile-eco-chain` (flow of commit `55f32a4`)
+and was rebuilt to the same figures, at the specification's 58% utilization
+on a 96.12 um outline, 9,239 um2 against its 9,300 um2 goal, at +2.8 ps of
+setup at SS and +3.5 ps of hold at FF
+([runs/splat_tile_eco_chain.rst](runs/splat_tile_eco_chain.rst)).
 
-The top (run `top-trim-leaves`, flow of commit `85b5d34`) is built on that
-tile's views with the designed `clk_core` trunk. Its outline, 453.3 x
-462.8 um, is 209,792 um2, under the 210,000 um2 goal. The tree stage now
-brings the top's outlying register leaves into a window about the tiles'
-registers, which takes the flat `clk_core` skew at SS from 128.6 ps to
-89.3 ps, within the specification's 100 ps. Detailed routing ends with no
-violation, and after the threshold-swap ECO the top keeps +9.1 ps of setup
-at SS and +0.5 ps of hold at FF. Three of its routed nets, though, give
-edges of up to 338 ps at their far pins against the 320 ps limit, which the
-swap ECO cannot repair
-([runs/top_trim_leaves.rst](runs/top_trim_leaves.rst)).
+The top is built on that tile's views with the designed `clk_core` trunk.
+Its outline, 453.3 x 462.8 um, is 209,792 um2, under the 210,000 um2 goal.
+Global routing now repairs slew within 35% of the limit, which buffers the
+three long nets whose far pins missed the 320 ps limit in run
+`top-trim-leaves`, so the top's `electrical` check passes. Detailed routing
+ends with no violation, and after the threshold-swap ECO the top keeps
++12.4 ps of setup at SS and +1.5 ps of hold at FF, flat on the final
+netlists and SPEF. The flat `clk_core` skew is 90.1 ps at SS and 65.8 ps at
+FF, within the specification's 100 ps
+([runs/top_slew_margin.rst](runs/top_slew_margin.rst)).
 
-One `make signoff RECORD=--record` from a clean checkout of commit
-`7041212`, which shares the build folder and rebuilt nothing, gave
-**SIGNOFF PASS** on the tile with 26 checks, and **SIGNOFF OPEN** on the
-top with 28 checks passed and `electrical` open on its pending row.
-runs/signoff.csv holds the figures of that run. The release bars were not
-run on this top, since an open item fails them.
+The make target ran `signoff run --record` on the tile, which gave
+**SIGNOFF PASS** with 27 checks, and on the top, which failed only because
+its stale `electrical` row in `signoff/pending` had nothing left to excuse.
+With that row removed, `signoff run --record` on the top alone had passed
+every check it had finished, electrical among them, when this status was
+written; its verdict is not yet in. runs/signoff.csv is still that of run
+`top-trim-leaves`. The release bars were not run in this session.
 
-Of the project's own checks, the flat skew now passes at SS (89.3 ps) and
-FF (66.7 ps). Two fail. The tile's final utilization is 58.2% against 58%,
-and the top's timing model gives an earliest `clk_core` insertion delay of
-309.4 ps on the falling edge at SS where the timing run reads 549.9 ps.
-
-`signoff/pending` lists each miss with its figure and cause. The top's slew
-misses need the repair ECO, which buffers the three nets and routes only the
-changed nets again. It ran on a copy of this run and was stopped in its
-router's second pass after 1 h 36 min.
+Of the project's own checks, two fail. The tile's final utilization is 58.2%
+against 58%, and the top's timing model gives an earliest `clk_core`
+insertion delay that leaves out the tiles' own insertion. `signoff/pending`
+lists both with their figures and causes.
 
 ## Targets and results
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock at SS | 943 ps | Tile +2.8 ps, top +9.1 ps, routed, extracted and checked flat | `tile-eco-chain`, `top-trim-leaves` in [runs](runs/index.rst) |
-| Hold at FF | no violation | Tile +3.5 ps, top +0.5 ps after the swap ECO | `tile-eco-chain`, `top-trim-leaves` |
-| Size | about 400,000 placed cells | 690,202 (16 x 39,760 tile, 54,042 top, without fill) | `tile-eco-chain`, `top-trim-leaves` |
+| Core clock at SS | 943 ps | Tile +2.8 ps, top +12.4 ps, routed, extracted and checked flat | `tile-eco-chain`, `top-slew-margin` in [runs](runs/index.rst) |
+| Hold at FF | no violation | Tile +3.5 ps, top +1.5 ps after the swap ECO | `tile-eco-chain`, `top-slew-margin` |
+| Size | about 400,000 placed cells | 690,325 (16 x 39,760 tile, 54,165 top, without fill) | `tile-eco-chain`, `top-slew-margin` |
 | Lanes per tile | 2 to 4 | 2, nearest the planned size | [lanes sizing](runs/lanes_sizing.rst) |
 | Tile utilization | 58% final | 58.2% routed (5,138 um2 of cells in an 8,828 um2 core), unmet | `tile-eco-chain` |
 | Tile outline | 9,300 um2 at most | 9,239 um2, 96.12 um square | `tile-eco-chain` |
-| Top outline | 210,000 um2 at most | 209,792 um2, 453.3 x 462.8 um | `top-trim-leaves` |
-| Channels between tiles | 12 um at most | 10.15 um between columns, 11.88 um between rows | `top-trim-leaves` |
-| Skew on `clk_core` | 100 ps | 89.3 ps at SS, 66.7 ps at FF, flat on the final netlists; port skew within the sign-off limit at every corner | `top-trim-leaves` |
+| Top outline | 210,000 um2 at most | 209,792 um2, 453.3 x 462.8 um | `top-slew-margin` |
+| Channels between tiles | 12 um at most | 10.15 um between columns, 11.88 um between rows | `top-slew-margin` |
+| Skew on `clk_core` | 100 ps | 90.1 ps at SS, 65.8 ps at FF, flat on the final netlists; port skew within the sign-off limit at every corner | `top-slew-margin` |
 | SLVT share | 25% at most | 2.2% tile, 0.3% top | `tile-eco-chain`, `top-trim-leaves` |
 | Static IR drop | 1.0% tile, 1.5% top | both pass sign-off's `ir` | `tile-eco-chain`, `top-trim-leaves` |
 | Conflict stalls, portrait workload | 15% of issue cycles at most | 0.000%; 38.4% in the directed stress case, where two lanes cap it at 50% | bench `test=workload`, `test=stress`, [stall stress](runs/stall_stress.rst) |
