@@ -215,15 +215,22 @@ $(TOP_DIR)/final.png: $(TOP_DIR)/image.stamp
 # Write the hand-off abstract and one timing model per corner
 # The abstract blocks M1 to M6 whole and keeps the shapes of M7 to M9, so that the kept M7 tracks stay open for the image bus.
 top_view_env = DESIGN=$(TOP) INPUT=$(TOP_DIR)/final.odb VIEWS=$(TOP_VIEWS) SDC=$(TOP_SDC) BLOCKED_LAYERS="M1 M2 M3 M4 M5 M6" OPEN_LAYERS="M7 M8 M9"
-$(TOP_VIEWS)/$(TOP).lef $(TOP_VIEWS)/$(TOP)_ss.lib &: $(TOP_DIR)/final.odb $(TOP_DIR)/final_ss.spef $(TILE_LIB_SS) $(TOP_SDC) flow/views.tcl
+# Each model's clock tree paths are then written again from the measured insertion delays, since write_timing_model leaves out the tiles' own insertion on extracted wires.
+$(TOP_VIEWS)/$(TOP).lef $(TOP_VIEWS)/$(TOP)_ss.lib &: $(TOP_DIR)/final.odb $(TOP_DIR)/final_ss.spef $(TILE_LIB_SS) $(TOP_SDC) flow/views.tcl flow/top/model_clock_tree.tcl
 	$(top_view_env) CORNER=ss LIBS="$(LIB_SS) $(TILE_LIB_SS)" SPEF=$(TOP_DIR)/final_ss.spef \
 	  $(OPENROAD) -log $(TOP_VIEWS)/views_ss.log flow/views.tcl
-$(TOP_VIEWS)/$(TOP)_ff.lib: $(TOP_DIR)/final.odb $(TOP_DIR)/final_ff.spef $(TILE_LIB_FF) $(TOP_SDC) flow/views.tcl
+	$(top_view_env) LIBS="$(LIB_SS) $(TILE_LIB_SS)" SPEF=$(TOP_DIR)/final_ss.spef MODEL=$(TOP_VIEWS)/$(TOP)_ss.lib \
+	  $(OPENROAD) -log $(TOP_VIEWS)/model_clock_tree_ss.log flow/top/model_clock_tree.tcl
+$(TOP_VIEWS)/$(TOP)_ff.lib: $(TOP_DIR)/final.odb $(TOP_DIR)/final_ff.spef $(TILE_LIB_FF) $(TOP_SDC) flow/views.tcl flow/top/model_clock_tree.tcl
 	$(top_view_env) CORNER=ff LIBS="$(LIB_FF) $(TILE_LIB_FF)" SPEF=$(TOP_DIR)/final_ff.spef \
 	  $(OPENROAD) -log $(TOP_VIEWS)/views_ff.log flow/views.tcl
-$(TOP_VIEWS)/$(TOP)_tt.lib: $(TOP_DIR)/final.odb $(TOP_DIR)/final_ss.spef $(TILE_LIB_TT) $(TOP_SDC) flow/views.tcl
+	$(top_view_env) LIBS="$(LIB_FF) $(TILE_LIB_FF)" SPEF=$(TOP_DIR)/final_ff.spef MODEL=$@ \
+	  $(OPENROAD) -log $(TOP_VIEWS)/model_clock_tree_ff.log flow/top/model_clock_tree.tcl
+$(TOP_VIEWS)/$(TOP)_tt.lib: $(TOP_DIR)/final.odb $(TOP_DIR)/final_ss.spef $(TILE_LIB_TT) $(TOP_SDC) flow/views.tcl flow/top/model_clock_tree.tcl
 	$(top_view_env) CORNER=tt LIBS="$(LIB_TT) $(TILE_LIB_TT)" SPEF=$(TOP_DIR)/final_ss.spef \
 	  $(OPENROAD) -log $(TOP_VIEWS)/views_tt.log flow/views.tcl
+	$(top_view_env) LIBS="$(LIB_TT) $(TILE_LIB_TT)" SPEF=$(TOP_DIR)/final_ss.spef MODEL=$@ \
+	  $(OPENROAD) -log $(TOP_VIEWS)/model_clock_tree_tt.log flow/top/model_clock_tree.tcl
 
 .PHONY: cts-top route-global-top route-top eco-top eco-swap-top final-top views-top
 cts-top: $(TOP_DIR)/cts.odb

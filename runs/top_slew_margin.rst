@@ -17,6 +17,9 @@ exactly, since the thread counts are pinned. It takes the top's
    * - Global routing repairs slew within 35% of the limit, not 20%
      - ``flow/top.mk`` (``TOP_REPAIR_SLEW_MARGIN``)
      - Slew at the far pins of long nets after detailed routing
+   * - The top's models get their clock tree paths from ``report_clock_latency -include_internal_latency``
+     - ``flow/top/model_clock_tree.tcl``, ``flow/top.mk``
+     - The model's earliest ``clk_core`` insertion delay
 
 Rebuild
 -------
@@ -192,20 +195,63 @@ the slow SPEF), wrote the model and read the latencies in the same session::
 
 Without the derates, which ``write_timing_model`` sets aside, the tile pin
 arrives at 279.48 / 0.95 = 294.19 ps, the model's figure. With the tile's
-own insertion (218.64 ps in its slow model) it would be 512.8 ps, the
-earliest sink. So on the extracted wires ``write_timing_model`` takes the
-tile's clock pin without the tile's insertion delay, while
+own insertion (218.64 ps in its slow model) it is 512.8 ps, the earliest
+sink. So on the extracted wires ``write_timing_model`` takes the tile's
+clock pin without the tile's insertion delay, while
 ``report_clock_latency -include_internal_latency`` in the same session
 adds it. The same probe with placement estimates in place of the SPEF gave
 552.78 ps, the earliest register without derates (525.14 / 0.95), and took
-no tile pin. The tool's reason for the difference was not traced further,
-and the view stage has no workaround yet, so the check stays listed.
+no tile pin. The tool's reason for the difference was not traced further.
+
+The view stage of the top now writes each model's clock tree paths again
+from that report, with the derates removed, in a session of the model's
+own corner (``flow/top/model_clock_tree.tcl``). It prints the value that
+the writer gave and the one it measured::
+
+   model_clock_tree: clk_core min_clock_tree_path rise written 294.19 ps, measured 512.83 ps
+   model_clock_tree: clk_core min_clock_tree_path fall written 309.88 ps, measured 550.45 ps
+   model_clock_tree: clk_core max_clock_tree_path rise written 630.18 ps, measured 630.18 ps
+
+At FF and for ``clk_cfg`` at every corner the two agree to the hundredth
+of a ps. The model check reads register arrivals and the tile model's own
+insertion on its own, and now passes at every corner::
+
+   PASS liberty_model min_clock_tree: 4 arcs within 3 ps of the timing run, largest difference -0.00 ps at clk_core fall (model 550.45 ps, run 550.45 ps)
+
+.. list-table:: Top model, earliest clk_core insertion delay (ps)
+   :header-rows: 1
+
+   * - Corner and edge
+     - Written by write_timing_model
+     - After the rewrite
+     - Timing run of the model check
+   * - SS rise
+     - 294.19
+     - 512.83
+     - 512.83
+   * - SS fall
+     - 309.88
+     - 550.45
+     - 550.45
+   * - TT rise
+     - 232.65
+     - 395.19
+     - 395.19
+   * - TT fall
+     - 247.23
+     - 418.92
+     - 418.92
+   * - FF rise
+     - 328.15
+     - 328.15
+     - 328.15
 
 What is open
 ------------
 
-* The top's timing model, whose earliest ``clk_core`` insertion delay on
-  the extracted wires leaves out the tiles' own insertion.
+* ``write_timing_model`` leaves out the tiles' insertion on the extracted
+  wires at SS and TT, for a reason not traced. The view stage rewrites the
+  clock tree paths from the timer's own report.
 * The tile's final utilization, 58.2% against 58%, unchanged since run
   ``tile-eco-chain``.
 * Hold at FF passes by 1.5 ps after one clock cell was swapped to SLVT.
