@@ -70,7 +70,7 @@ Placement and routing layers
 ====================  ==========================================================
 Item                  Value
 ====================  ==========================================================
-Outline               453.330 x 462.780 um in run ``top-early-lead``, from
+Outline               453.330 x 462.780 um in run ``top-slew-margin``, from
                       the abstract's size
 West edge, M4         ``cand_*``, ``axi_*``, ``clk_core``, ``clk_cfg``,
                       ``rst_core_n``, ``rst_cfg_n``, ``scan_en``, ``scan_in``
@@ -131,21 +131,24 @@ uncertainty on both, with a 5% derate early and late on cells and nets.
 The block balances its own tree. The chip's tree must balance the block's
 insertion delay, from its clock pin to its registers, against the chip's
 registers that talk to the block. The timing models give it as their
-``min_clock_tree_path`` and ``max_clock_tree_path``, without derate.
+``min_clock_tree_path`` and ``max_clock_tree_path``, without derate. The
+top's models carry the figures that the timer reports with the tiles' own
+insertion included, since ``write_timing_model`` left that insertion out at
+SS and TT (:doc:`../runs/top_slew_margin`).
 
-The table gives them from the views of run ``top-early-lead``, whose top and
-tile give SIGNOFF PASS. ``checks/integration_figures.py`` prints them again on
+The table gives them from the views of run ``top-slew-margin``, whose tile
+gives SIGNOFF PASS. ``checks/integration_figures.py`` prints them again on
 any later run.
 
 ===================  ======  ==============  ============
 Clock                Corner  Earliest (ps)   Latest (ps)
 ===================  ======  ==============  ============
-``clk_core``         SS      505.2           653.9
-``clk_core``         TT      387.5           501.9
-``clk_core``         FF      320.6           414.9
-``clk_cfg``          SS      58.8            120.5
-``clk_cfg``          TT      43.9            89.4
-``clk_cfg``          FF      35.3            71.8
+``clk_core``         SS      512.8           630.2
+``clk_core``         TT      395.2           480.8
+``clk_core``         FF      328.1           408.3
+``clk_cfg``          SS      58.8            120.8
+``clk_cfg``          TT      43.9            89.7
+``clk_cfg``          FF      35.3            72.1
 ===================  ======  ==============  ============
 
 Port budgets
@@ -191,20 +194,20 @@ The margin that the block leaves within these budgets is printed per
 interface by ``checks/integration_figures.py``, setup at SS and hold at FF.
 Inputs that the function never reads have no timed path and are left out.
 The scan ports are read in mode ``shift``, since ``scan_en`` holds them
-still in mode ``func``. On run ``top-early-lead`` the drain output keeps
-68.5 ps of setup and 49.4 ps of hold within its budget.
+still in mode ``func``. On run ``top-slew-margin`` the drain output keeps
+70.2 ps of setup and 48.2 ps of hold within its budget.
 
 =================  =====  =====  ======  ===========  ==========
 Interface          Mode   Ports  Unread  Setup at SS  Hold at FF
 =================  =====  =====  ======  ===========  ==========
-Candidate input    func   97     9       85.1         42.2
-Candidate ready    func   1      0       355.5        60.6
-Drain output       func   258    0       68.5         49.4
-Drain ready        func   1      0       114.4        41.4
-AXI4-Lite inputs   func   65     3       519.5        11.4
-AXI4-Lite outputs  func   41     0       596.3        23.4
+Candidate input    func   97     9       86.1         40.0
+Candidate ready    func   1      0       350.4        62.8
+Drain output       func   258    0       70.2         48.2
+Drain ready        func   1      0       114.7        43.0
+AXI4-Lite inputs   func   65     3       520.9        11.6
+AXI4-Lite outputs  func   41     0       598.9        23.9
 Scan inputs        shift  16     0       untimed      untimed
-Scan outputs       shift  16     0       6705.6       100.3
+Scan outputs       shift  16     0       6731.0       89.4
 Resets             func   2      0       319.6        untimed
 =================  =====  =====  ======  ===========  ==========
 

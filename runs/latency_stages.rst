@@ -1,8 +1,8 @@
-Latency stages of run top-trim-leaves
+Latency stages of run top-slew-margin
 =====================================
 
 ``checks/latency.tcl`` counts the register stages of the broadcast and the
-stall on the final netlists of run ``top-trim-leaves`` and run
+stall on the final netlists of run ``top-slew-margin`` and run
 ``tile-eco-chain``, with every tile copy read by its path and its own SPEF,
 once at SS and once at FF. Each row gives the worst slack over all copies.
 The stage counts are 2 from the issue register to every operand register,
@@ -26,43 +26,43 @@ and ``latency_ff.csv``.
      - 16
      - +489.0
      - +89.5
-     - +688.4
+     - +688.3
      - +43.3
    * - stall
      - overlap register to stall register
      - 16
-     - +191.5
-     - +193.9
-     - +480.6
-     - +96.6
+     - +193.4
+     - +190.0
+     - +482.0
+     - +96.7
    * - stall
      - stall register to tile enables
      - 16
-     - +126.8
-     - +271.0
-     - +467.4
-     - +118.0
+     - +120.7
+     - +274.0
+     - +463.5
+     - +119.2
    * - stall
      - stall register to spine enables
      - 1
-     - +114.4
-     - +60.3
-     - +467.5
-     - +24.6
+     - +113.2
+     - +60.8
+     - +468.0
+     - +25.3
    * - broadcast
      - issue register to repeater
      - 4
-     - +560.3
-     - +28.2
-     - +705.2
-     - +3.3
+     - +561.3
+     - +28.5
+     - +704.1
+     - +4.2
    * - broadcast
      - repeater to operand register
      - 16
-     - +351.9
-     - +126.7
-     - +572.5
-     - +45.8
+     - +372.2
+     - +132.6
+     - +581.0
+     - +49.4
 
 Every slack is positive. The run is the one that the sign-off run of
-:doc:`top_trim_leaves` judged.
+:doc:`top_slew_margin` judged.

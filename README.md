@@ -46,10 +46,11 @@ every check it had finished, electrical among them, when this status was
 written; its verdict is not yet in. runs/signoff.csv is still that of run
 `top-trim-leaves`. The release bars were not run in this session.
 
-Of the project's own checks, two fail. The tile's final utilization is 58.2%
-against 58%, and the top's timing model gives an earliest `clk_core`
-insertion delay that leaves out the tiles' own insertion. `signoff/pending`
-lists both with their figures and causes.
+Of the project's own checks, one fails. The tile's final utilization is
+58.2% against 58%, and `signoff/pending` lists it with its figure and
+cause. The top's timing model now passes its check at every corner, since
+the view stage writes its clock tree paths from the timer's report where
+`write_timing_model` left out the tiles' own insertion delay.
 
 ## Targets and results
 
@@ -64,12 +65,12 @@ lists both with their figures and causes.
 | Top outline | 210,000 um2 at most | 209,792 um2, 453.3 x 462.8 um | `top-slew-margin` |
 | Channels between tiles | 12 um at most | 10.15 um between columns, 11.88 um between rows | `top-slew-margin` |
 | Skew on `clk_core` | 100 ps | 90.1 ps at SS, 65.8 ps at FF, flat on the final netlists; port skew within the sign-off limit at every corner | `top-slew-margin` |
-| SLVT share | 25% at most | 2.2% tile, 0.3% top | `tile-eco-chain`, `top-trim-leaves` |
-| Static IR drop | 1.0% tile, 1.5% top | both pass sign-off's `ir` | `tile-eco-chain`, `top-trim-leaves` |
+| SLVT share | 25% at most | 2.2% tile, 0.2% top | `tile-eco-chain`, `top-slew-margin` |
+| Static IR drop | 1.0% tile, 1.5% top | both pass sign-off's `ir` | `tile-eco-chain`, `top-slew-margin` |
 | Conflict stalls, portrait workload | 15% of issue cycles at most | 0.000%; 38.4% in the directed stress case, where two lanes cap it at 50% | bench `test=workload`, `test=stress`, [stall stress](runs/stall_stress.rst) |
-| Broadcast latency | 3 cycles at most, equal for all tiles | 2 register stages in all 16 tiles, slack positive at SS and FF | `top-trim-leaves`, [latency stages](runs/latency_stages.rst) |
-| Stall latency | 3 cycles at most after the check | edge h+3 suppressed in all 16 tiles, slack positive at SS and FF | `top-trim-leaves`, [latency stages](runs/latency_stages.rst) |
-| Scan chains | 4 in each tile, 16 at the top | 16 top chains of 4,365 to 4,366 flops flushed on the final flat netlist | `top-trim-leaves`, [run record](runs/top_trim_leaves.rst) |
+| Broadcast latency | 3 cycles at most, equal for all tiles | 2 register stages in all 16 tiles, slack positive at SS and FF | `top-slew-margin`, [latency stages](runs/latency_stages.rst) |
+| Stall latency | 3 cycles at most after the check | edge h+3 suppressed in all 16 tiles, slack positive at SS and FF | `top-slew-margin`, [latency stages](runs/latency_stages.rst) |
+| Scan chains | 4 in each tile, 16 at the top | 16 top chains of 4,365 to 4,366 flops flushed on the final flat netlist | `top-slew-margin`, [run record](runs/top_slew_margin.rst) |
 
 ## RTL freeze
 
@@ -130,6 +131,7 @@ lanes, are in [runs/mutants.rst](runs/mutants.rst).
 
 No release has been tagged. Both levels gave SIGNOFF PASS with the release
 bars on commit `ce52c9e` (run `top-early-lead`), whose flat skew at SS was
-128.6 ps. Run `top-trim-leaves` (commit `7041212`) brings the skew within
-the limit and leaves the top's `electrical` check open. Release 1.0 waits
-for the top's slew, the tile's utilization and the top's timing model.
+128.6 ps. Run `top-trim-leaves` (commit `7041212`) brought the skew within
+the limit and left the top's `electrical` check open. Run `top-slew-margin`
+(commits `c11d7b9` and `db522ea`) closes that check and the top's timing
+model. Release 1.0 waits for the tile's utilization and the release bars.
