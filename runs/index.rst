@@ -221,7 +221,7 @@ estimated from placement. Area is the standard-cell area without fill.
      - :doc:`top_trim_leaves`
    * - top-slew-margin
      - ``globeflower_hbs``, global routing repairs slew within 35% of the limit, rebuilt from an empty build folder
-     - Routed, GDS, sign-off: tile SIGNOFF PASS, top sign-off rerun without the stale electrical row, verdict not yet in
+     - Routed, GDS, sign-off: tile SIGNOFF PASS, top SIGNOFF PASS
      - +12.4
      - 0
      - +1.5

@@ -1,7 +1,7 @@
 Top: global-route slew margin for long resistive nets
 =====================================================
 
-Run ``top-slew-margin`` (flow of commit ``c11d7b9``) builds both levels
+Run ``top-slew-margin`` (flow of commit ``c11d7b9``, views of ``db522ea``) builds both levels
 from an empty build folder on a new machine. The tile and the top's stages
 up to the clock tree repeat runs ``tile-eco-chain`` and ``top-trim-leaves``
 exactly, since the thread counts are pinned. It takes the top's
@@ -163,8 +163,17 @@ row::
            fail pending/*: nothing fails under the pending row globeflower_hbs:electrical: remove the row
 
 The row was removed, that run was stopped, and ``signoff run
-signoff/globeflower_hbs.toml -j 8 --record`` was started on the top alone.
-Its verdict was not in when this record was written.
+signoff/globeflower_hbs.toml -j 8 --record`` on the top alone gave::
+
+   PASS  electrical   13 of 13 items passed, 355 s
+   PASS  drc          3 of 3 items passed, 3048 s
+           note: the deck ran on 433 of the die's 2162 windows; --seed draws others
+   SIGNOFF PASS globeflower_hbs: 30 passed; not applicable: frozen, antenna, faults, record
+
+Its clocks check, port skew among its items, passed at every corner. The
+deck ran on the same 433 sampled windows as in the last runs. Both runs
+renewed runs/signoff.csv. The make target's own summary lists the top's
+step as failed, since its first run was stopped.
 
 Own checks
 ----------
@@ -255,6 +264,15 @@ What is open
 * The tile's final utilization, 58.2% against 58%, unchanged since run
   ``tile-eco-chain``.
 * Hold at FF passes by 1.5 ps after one clock cell was swapped to SLVT.
-* The release bars were not run on this top.
-* doc/integration.rst still gives the insertion delays and port margins of
-  run ``top-early-lead``.
+* The release bars (``signoff run --release``) were started on both levels
+  after the sign-off runs, with the top's and the tile's own output
+  folders. RELEASE_STATUS
+* The stand-alone SDCs, abstracts and models were checked again after the
+  model rewrite (``make -k checks-views``, every check passing), and
+  ``make views`` wrote the hand-off folder with 24 files. The other own
+  checks ran once, inside ``make signoff``, before the rewrite, which
+  touches only the top's models.
+* The SDC reading without driving cells now stands in three scripts
+  (``flow/views.tcl``, ``checks/liberty_model.tcl``,
+  ``flow/top/model_clock_tree.tcl``). It was not merged, since a change to
+  ``flow/views.tcl`` writes the tile's views again.

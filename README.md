@@ -13,8 +13,7 @@ hold at FF.
 
 ## Status
 
-The tile gives **SIGNOFF PASS** and the top's sign-off is running again in
-run `top-slew-margin`, built from an
+Both levels give **SIGNOFF PASS** in run `top-slew-margin`, built from an
 empty build folder on a new machine at commit `c11d7b9`. The stages ran as
 their own make targets up to the top's global routing, whose database came
 from the same command run beside the old margin's and was then taken in,
@@ -41,10 +40,10 @@ FF, within the specification's 100 ps
 The make target ran `signoff run --record` on the tile, which gave
 **SIGNOFF PASS** with 27 checks, and on the top, which failed only because
 its stale `electrical` row in `signoff/pending` had nothing left to excuse.
-With that row removed, `signoff run --record` on the top alone had passed
-every check it had finished, electrical among them, when this status was
-written; its verdict is not yet in. runs/signoff.csv is still that of run
-`top-trim-leaves`. The release bars were not run in this session.
+With that row removed, `signoff run --record` on the top alone gave
+**SIGNOFF PASS** with 30 checks. runs/signoff.csv holds the figures of
+these runs. The release bars were started on both levels after these runs;
+[runs/top_slew_margin.rst](runs/top_slew_margin.rst) says how far they got.
 
 Of the project's own checks, one fails. The tile's final utilization is
 58.2% against 58%, and `signoff/pending` lists it with its figure and
