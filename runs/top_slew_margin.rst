@@ -54,8 +54,8 @@ in run ``top-trim-leaves``), 1.5 to 1.6 times the estimate. Their drivers
 give edges of 12 to 38 ps at their own pins, so the wire sets the far
 edge. The estimate reads short on such long, lightly driven nets, while it
 reads long on short nets behind weak gates: the same probe found 2,904
-pins over 220 ps at SS, most of them gate outputs that the extracted wires
-pass.
+pins over 220 ps at SS, most of them gate outputs and tile inputs, none of
+which the sign-off of run ``top-trim-leaves`` found over the limit.
 
 Fix
 ---
@@ -69,8 +69,14 @@ repaired database reads their drivers' nets at::
    probe: net6132 worst load slew 56.6 at wire13519/A
    probe: net6809 worst load slew 15.7 at gen_quadrant[3].repeater_data[64]/D
 
-and no pin of the far segments stands among the 1,689 pins that read over
-220 ps at SS (2,904 with the old margin).
+and none of the pins that failed in run ``top-trim-leaves``, nor the new
+buffers' inputs, stands among the 1,689 pins that read over 220 ps at SS
+(2,904 with the old margin).
+
+The stage's database came from the stage's own command, run with the new
+margin into a folder of its own beside the old margin's run. It was copied
+into the build folder after the stage's stamp had been written for the new
+settings, so ``make`` took it as up to date and went on from it.
 
 .. list-table:: Global routing of the top, same tree
    :header-rows: 1
