@@ -17,8 +17,9 @@ Both levels give **SIGNOFF PASS** in run `top-slew-margin`, built from an
 empty build folder on a new machine at commit `c11d7b9`. The stages ran as
 their own make targets up to the top's global routing, whose database came
 from the same command run beside the old margin's and was then taken in,
-and `make signoff` built the rest. No release has been tagged, since two of
-the project's own checks still fail.
+and `make signoff` built the rest. The top's timing models were written
+again at commit `db522ea`. No release has been tagged, since one of the
+project's own checks still fails.
 
 The tile is unchanged since run `tile-eco-chain` (flow of commit `55f32a4`)
 and was rebuilt to the same figures, at the specification's 58% utilization
