@@ -181,6 +181,12 @@ deck ran on the same 433 sampled windows as in the last runs. Both runs
 renewed runs/signoff.csv. The make target's own summary lists the top's
 step as failed, since its first run was stopped.
 
+The release bars then ran on both levels, each with an output folder of
+its own (``signoff run ... --release --out build/signoff-release/NAME``)::
+
+   SIGNOFF PASS splat_tile: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+   SIGNOFF PASS globeflower_hbs: 31 passed; not applicable: frozen, antenna, faults
+
 Own checks
 ----------
 
@@ -270,9 +276,7 @@ What is open
 * The tile's final utilization, 58.2% against 58%, unchanged since run
   ``tile-eco-chain``.
 * Hold at FF passes by 1.5 ps after one clock cell was swapped to SLVT.
-* The release bars (``signoff run --release``) were started on both levels
-  after the sign-off runs, with the top's and the tile's own output
-  folders. RELEASE_STATUS
+* No release is tagged, since the tile's utilization check fails.
 * The stand-alone SDCs, abstracts and models were checked again after the
   model rewrite (``make -k checks-views``, every check passing), and
   ``make views`` wrote the hand-off folder with 24 files. The other own

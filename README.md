@@ -43,8 +43,8 @@ The make target ran `signoff run --record` on the tile, which gave
 its stale `electrical` row in `signoff/pending` had nothing left to excuse.
 With that row removed, `signoff run --record` on the top alone gave
 **SIGNOFF PASS** with 30 checks. runs/signoff.csv holds the figures of
-these runs. The release bars were started on both levels after these runs;
-[runs/top_slew_margin.rst](runs/top_slew_margin.rst) says how far they got.
+these runs. The release bars (`signoff run --release`) then gave
+**SIGNOFF PASS** on both levels, 28 checks on the tile and 31 on the top.
 
 Of the project's own checks, one fails. The tile's final utilization is
 58.2% against 58%, and `signoff/pending` lists it with its figure and
@@ -134,4 +134,5 @@ bars on commit `ce52c9e` (run `top-early-lead`), whose flat skew at SS was
 128.6 ps. Run `top-trim-leaves` (commit `7041212`) brought the skew within
 the limit and left the top's `electrical` check open. Run `top-slew-margin`
 (commits `c11d7b9` and `db522ea`) closes that check and the top's timing
-model. Release 1.0 waits for the tile's utilization and the release bars.
+model, and its release bars pass on both levels. Release 1.0 waits for the
+tile's utilization.
