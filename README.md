@@ -126,7 +126,7 @@ depend on it.
 Branch `tile-three-row-margin` rounds the tile's core up to a whole row
 pair. Its tile (run `tile-three-rows`) gives SIGNOFF PASS at 57.6% final
 utilization, but the top's detailed routing on that tile left three M7
-spacing markers, so the signed-off pair on this branch stays at 58.2%
+spacing markers, so the signed-off pair here stays at 58.2%
 (the branch's runs/three_rows.rst).
 `signoff/pending` lists each check that has not passed, with its figure. The
 mutants that survive the bench, and the logic that no input reaches with two
