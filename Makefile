@@ -127,7 +127,7 @@ TILE_CLOCK_LAYERS = M4-M5
 # M2 is entered by every cell pin and M5 holds the straps, so they keep the most room.
 TILE_LAYER_ADJUSTMENTS = M2 0.50 M3 0.30 M4 0.25 M5 0.30
 TILE_ROUTE_ITERATIONS = 64
-ROUTE_THREADS ?= 10
+ROUTE_THREADS ?= 14
 TILE_CORNERS = ss ff
 corner_libs_ss = $(LIB_SS)
 corner_libs_ff = $(LIB_FF)

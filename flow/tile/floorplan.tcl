@@ -30,17 +30,18 @@ foreach inst [$block getInsts] {
 }
 
 # Size a square core for the final utilization
-# Run tile-l2-repair grew from 4,614.7 um2 of scan netlist to 5,129 um2 of routed cells, 11.1% in port buffers, the clock tree and repair. The side is rounded to the nearest row pair, which keeps the tile within its 9,300 um2 outline.
+# Run tile-l2-repair grew from 4,614.7 um2 of scan netlist to 5,129 um2 of routed cells, 11.1% in port buffers, the clock tree and repair. Round the side up to a whole row pair, since rounding to the nearest pair cut 174.1 pairs to 174 and left the routed tile above 58%.
 set utilization [expr {$::env(UTILIZATION) / 100.0}]
 set growth 1.111
 set final_area [expr {($cell_area + $scan_growth) * $growth}]
 set row_pair 0.54
-set side [expr {round(sqrt($final_area / $utilization) / $row_pair) * $row_pair}]
+set side [expr {ceil(sqrt($final_area / $utilization) / $row_pair) * $row_pair}]
 puts [format "Cells %.1f um2, scan swap +%.1f um2, final estimate %.1f um2" $cell_area $scan_growth $final_area]
 puts [format "Core %.2f x %.2f um for %.0f%% final utilization" $side $side [expr {$utilization * 100}]]
 
-# Leave four rows between the core and the die edge for the pins
-set margin 1.08
+# Leave three rows between the core and the die edge for the pins
+# Three rows keep the die at 96.12 um, inside the 9,300 um2 outline, with the larger core.
+set margin 0.81
 set die_side [expr {$side + 2 * $margin}]
 initialize_floorplan -site asap7sc7p5t \
   -die_area [list 0 0 $die_side $die_side] \
