@@ -36,7 +36,9 @@ TOP_ECO_NEIGHBOR_HALO = 0.6
 top_swap_input = $(if $(filter repair,$(TOP_ECO)),$(TOP_DIR)/eco.odb,$(TOP_DIR)/route.odb)
 top_finish_input = $(if $(filter none,$(TOP_ECO)),$(TOP_DIR)/route.odb,$(TOP_DIR)/eco_swap.odb)
 TOP_ROUTING_LAYERS = M2-M7
-TOP_CLOCK_LAYERS = M4-M7
+# Keep clock nets off M7
+# Clock nets carry double spacing, and with every third M7 track kept for the image bus each free track lies beside a kept one, so no clock wire on M7 can meet its spacing. Run top-three-rows ended detailed routing with three such markers on depth-sorter clock roots.
+TOP_CLOCK_LAYERS = M4-M6
 # Reserve routing capacity by layer
 # The first global route of the top held the tile's reserves and overflowed around the drain FIFO at the spine's east end, so the spine's layers keep less and the floorplan has an east margin of about three channels. M2 keeps the tile's 0.50, since 0.35 there left detailed routing at 2 h 6 min in run top-east. The tiles' M6 supply pins and the kept M7 tracks already block part of M6 and M7.
 TOP_LAYER_ADJUSTMENTS = M2 0.50 M3 0.20 M4 0.15 M5 0.20 M6 0.15 M7 0.05
