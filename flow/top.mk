@@ -42,7 +42,9 @@ TOP_CLOCK_LAYERS = M4-M6
 # Reserve routing capacity by layer
 # The first global route of the top held the tile's reserves and overflowed around the drain FIFO at the spine's east end, so the spine's layers keep less and the floorplan has an east margin of about three channels. M2 keeps the tile's 0.50, since 0.35 there left detailed routing at 2 h 6 min in run top-east. The tiles' M6 supply pins and the kept M7 tracks already block part of M6 and M7.
 TOP_LAYER_ADJUSTMENTS = M2 0.50 M3 0.20 M4 0.15 M5 0.20 M6 0.15 M7 0.05
-TOP_ROUTE_ITERATIONS = 64
+# Stop detailed routing after 24 passes and repair what is left
+# Every clean route of the top ended within nine passes, while run top-three-rows held three to five markers from pass 8 to pass 64 over two and a half hours.
+TOP_ROUTE_ITERATIONS = 24
 # Route the top on 12 threads, since its detailed routing and ECO are most of the run (peak 19.6 GB in run top-east)
 TOP_ROUTE_THREADS ?= 12
 TOP_VIEWS = $(TOP_DIR)/views
@@ -162,12 +164,17 @@ $(TOP_DIR)/route_global.odb: $(TOP_DIR)/route_global.stamp
 	  REPAIR_SLEW_MARGIN=$(TOP_REPAIR_SLEW_MARGIN) REPAIR_CAP_MARGIN=$(TOP_REPAIR_CAP_MARGIN) \
 	  $(OPENROAD) -log $(TOP_DIR)/route_global.log flow/route_global.tcl
 
-# Route in detail
-$(TOP_DIR)/route.stamp: $(TOP_DIR)/route_global.odb $(TOP_SDC) flow/libraries.tcl flow/top/libraries_top.tcl flow/setup.tcl flow/route_detail.tcl FORCE
+# Route in detail, then repair any markers left
+# When the route stops on markers, the nets that they name lose their wires and are routed again from their guides.
+$(TOP_DIR)/route.stamp: $(TOP_DIR)/route_global.odb $(TOP_SDC) flow/libraries.tcl flow/top/libraries_top.tcl flow/setup.tcl flow/route_detail.tcl flow/top/route_repair.tcl FORCE
 	@$(stamp) $(KIT) $(TOP_ROUTE_ITERATIONS) $(TOP_ROUTING_LAYERS) $(TOP_CLOCK_LAYERS) $(TOP_ROUTE_THREADS)
 $(TOP_DIR)/route.odb: $(TOP_DIR)/route.stamp
+	rm -f $(TOP_DIR)/route_failed.odb $(TOP_DIR)/route_repair*
 	$(top_env) $(top_tile_env) $(top_route_env) INPUT=$(TOP_DIR)/route_global.odb OUTPUT=$@ ROUTE_ITERATIONS=$(TOP_ROUTE_ITERATIONS) \
-	  openroad -no_init -no_splash -exit -threads $(TOP_ROUTE_THREADS) -log $(TOP_DIR)/route.log flow/route_detail.tcl
+	  openroad -no_init -no_splash -exit -threads $(TOP_ROUTE_THREADS) -log $(TOP_DIR)/route.log flow/route_detail.tcl || \
+	{ test -f $(TOP_DIR)/route_failed.odb && \
+	  $(top_env) $(top_tile_env) $(top_route_env) INPUT=$(TOP_DIR)/route_failed.odb MARKERS=$(TOP_DIR)/route.drc.rpt OUTPUT=$@ ROUTE_ITERATIONS=$(TOP_ROUTE_ITERATIONS) \
+	  openroad -no_init -no_splash -exit -threads $(TOP_ROUTE_THREADS) -log $(TOP_DIR)/route_repair.log flow/top/route_repair.tcl; }
 
 # Repair the last misses on the extracted wires and route the changed nets again
 $(TOP_DIR)/eco.stamp: $(TOP_DIR)/route.odb $(TILE_LIB_SS) $(TILE_LIB_FF) $(TOP_SDC) flow/libraries.tcl flow/top/libraries_top.tcl flow/setup.tcl flow/report.tcl flow/repair.tcl flow/eco.tcl FORCE
