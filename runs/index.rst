@@ -229,6 +229,36 @@ estimated from placement. Area is the standard-cell area without fill.
      - 0 in routing
      - 8,426 (top cells)
      - :doc:`top_slew_margin`
+   * - tile-three-rows
+     - ``splat_tile``, core rounded up to a whole row pair, three rows of margin
+     - Routed, GDS, sign-off: SIGNOFF PASS
+     - +11.7
+     - 0
+     - +5.4
+     - 0
+     - 0 in routing
+     - 5,145 (57.6% of the core)
+     - :doc:`three_rows`
+   * - top-three-rows
+     - ``globeflower_hbs`` on the tile of run tile-three-rows, clocks on M4 to M7
+     - Detailed routing, stopped on 3 markers after 64 passes
+     - +11.7 (global route)
+     - 0
+     - +10.0 (global route)
+     - 0
+     - 3 (M7 spacing, clock to kept track)
+     - not recorded (53,255 cells)
+     - :doc:`three_rows`
+   * - top-clock-m6
+     - ``globeflower_hbs`` on the tile of run tile-three-rows, clocks on M4 to M6
+     - Routed, GDS, sign-off: SIGNOFF FAIL (clocks, port skew 52.0 ps); flat skew 129.6 ps
+     - +7.8 (models), -19.5 (flat)
+     - 0
+     - +2.1
+     - 0
+     - 0 in routing
+     - not recorded (53,587 cells)
+     - :doc:`three_rows`
    * - top-split-leaves
      - ``globeflower_hbs``, spine on the nearest row, split clock leaves, locked repair rounds at global route
      - Routed, GDS, full sign-off: SIGNOFF FAIL (open: slack, clocks, electrical)

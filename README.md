@@ -9,48 +9,31 @@ global stall. Each finished bin leaves on a 256-bit stream to the compositor.
 The block is built in ASAP7 for 1.06 GHz (943 ps) at SS, 0.63 V, 100 C, with
 hold at FF.
 
-![Routed top level (run top-slew-margin): the top's cells in the spine, the channels and the east margin, around the sixteen splat_tile copies](doc/images/top_final.png)
+![Routed top level (run top-clock-m6): the top's cells in the spine, the channels and the east margin, around the sixteen splat_tile copies](doc/images/top_final.png)
 
 ## Status
 
-Both levels give **SIGNOFF PASS** in run `top-slew-margin`, built from an
-empty build folder on a new machine at commit `c11d7b9`. The stages ran as
-their own make targets up to the top's global routing, whose database came
-from the same command run beside the old margin's and was then taken in,
-and `make signoff` built the rest. The top's timing models were written
-again at commit `db522ea`. No release has been tagged, since one of the
-project's own checks still fails.
+The last pair of levels that gives **SIGNOFF PASS** at both levels is run
+`top-slew-margin` (flow of commit `c11d7b9`, top models of `db522ea`). Its
+tile holds 58.2% final utilization against the specification's 58%, so
+that pair is not released.
 
-The tile is unchanged since run `tile-eco-chain` (flow of commit `55f32a4`)
-and was rebuilt to the same figures, at the specification's 58% utilization
-on a 96.12 um outline, 9,239 um2 against its 9,300 um2 goal, at +2.8 ps of
-setup at SS and +3.5 ps of hold at FF
-([runs/splat_tile_eco_chain.rst](runs/splat_tile_eco_chain.rst)).
+The flow at this commit builds a tile that meets 58%. Run
+`tile-three-rows` rounds the tile's core up to a whole row pair in the same
+96.12 um outline and gives 57.6% final utilization, +11.7 ps of setup at SS
+and +5.4 ps of hold at FF, and **SIGNOFF PASS** with 27 checks. Its release
+bars (`signoff run --release`) also give **SIGNOFF PASS**, with 28 checks.
 
-The top is built on that tile's views with the designed `clk_core` trunk.
-Its outline, 453.3 x 462.8 um, is 209,792 um2, under the 210,000 um2 goal.
-Global routing now repairs slew within 35% of the limit, which buffers the
-three long nets whose far pins missed the 320 ps limit in run
-`top-trim-leaves`, so the top's `electrical` check passes. Detailed routing
-ends with no violation, and after the threshold-swap ECO the top keeps
-+12.4 ps of setup at SS and +1.5 ps of hold at FF, flat on the final
-netlists and SPEF. The flat `clk_core` skew is 90.1 ps at SS and 65.8 ps at
-FF, within the specification's 100 ps
-([runs/top_slew_margin.rst](runs/top_slew_margin.rst)).
-
-The make target ran `signoff run --record` on the tile, which gave
-**SIGNOFF PASS** with 27 checks, and on the top, which failed only because
-its stale `electrical` row in `signoff/pending` had nothing left to excuse.
-With that row removed, `signoff run --record` on the top alone gave
-**SIGNOFF PASS** with 30 checks. runs/signoff.csv holds the figures of
-these runs. The release bars (`signoff run --release`) then gave
-**SIGNOFF PASS** on both levels, 28 checks on the tile and 31 on the top.
-
-Of the project's own checks, one fails. The tile's final utilization is
-58.2% against 58%, and `signoff/pending` lists it with its figure and
-cause. The top's timing model now passes its check at every corner, since
-the view stage writes its clock tree paths from the timer's report where
-`write_timing_model` left out the tiles' own insertion delay.
+The top on that tile (run `top-clock-m6`) is not signed off. Its clock nets
+now route on M4 to M6, since a clock wire with double spacing cannot sit on
+M7 beside the kept image-bus tracks, which stopped the first top on the new
+tile with three markers. The top then routed with no violation, but its
+depth-sorter clock roots became slower, and its `clk_core` tree lost its
+balance. The sign-off's `clocks` check fails on port skew (52.0 ps against
+47.15 ps at SS), and the project's flat checks read 129.6 ps of skew
+against 100 ps and -19.5 ps of setup on the stall path into one tile
+([runs/three_rows.rst](runs/three_rows.rst)). `signoff/pending` lists these
+misses.
 
 ## Targets and results
 
@@ -60,7 +43,7 @@ the view stage writes its clock tree paths from the timer's report where
 | Hold at FF | no violation | Tile +3.5 ps, top +1.5 ps after the swap ECO | `tile-eco-chain`, `top-slew-margin` |
 | Size | about 400,000 placed cells | 690,325 (16 x 39,760 tile, 54,165 top, without fill) | `tile-eco-chain`, `top-slew-margin` |
 | Lanes per tile | 2 to 4 | 2, nearest the planned size | [lanes sizing](runs/lanes_sizing.rst) |
-| Tile utilization | 58% final | 58.2% routed (5,138 um2 of cells in an 8,828 um2 core), unmet | `tile-eco-chain` |
+| Tile utilization | 58% final | 58.2% routed (5,138 um2 of cells in an 8,828 um2 core), unmet in the signed-off pair; 57.6% in run `tile-three-rows`, whose top is not signed off | `tile-eco-chain`, `tile-three-rows` |
 | Tile outline | 9,300 um2 at most | 9,239 um2, 96.12 um square | `tile-eco-chain` |
 | Top outline | 210,000 um2 at most | 209,792 um2, 453.3 x 462.8 um | `top-slew-margin` |
 | Channels between tiles | 12 um at most | 10.15 um between columns, 11.88 um between rows | `top-slew-margin` |
@@ -123,14 +106,13 @@ depend on it.
 
 ## Open items
 
-Branch `tile-three-row-margin` rounds the tile's core up to a whole row
-pair. Its tile (run `tile-three-rows`) gives SIGNOFF PASS at 57.6% final
-utilization, but the top's detailed routing on that tile left three M7
-spacing markers, so the signed-off pair here stays at 58.2%
-(the branch's runs/three_rows.rst).
-`signoff/pending` lists each check that has not passed, with its figure. The
-mutants that survive the bench, and the logic that no input reaches with two
-lanes, are in [runs/mutants.rst](runs/mutants.rst).
+The top on the 58% tile needs its clock skew back. The next step is clock
+rules that keep double spacing on M4 to M6 and take M7's own spacing on M7,
+with the clocks on M4 to M7 again, so that the long gated clock roots can
+use M7 without breaking the spacing to the kept tracks. It has not been
+run. `signoff/pending` lists each check that has not passed, with its
+figure. The mutants that survive the bench, and the logic that no input
+reaches with two lanes, are in [runs/mutants.rst](runs/mutants.rst).
 
 ## History
 
@@ -139,5 +121,6 @@ bars on commit `ce52c9e` (run `top-early-lead`), whose flat skew at SS was
 128.6 ps. Run `top-trim-leaves` (commit `7041212`) brought the skew within
 the limit and left the top's `electrical` check open. Run `top-slew-margin`
 (commits `c11d7b9` and `db522ea`) closes that check and the top's timing
-model, and its release bars pass on both levels. Release 1.0 waits for the
-tile's utilization.
+model, and its release bars pass on both levels. Run `tile-three-rows`
+(commit `4c06791`) brings the tile to 57.6% with its release bars passing,
+and release 1.0 now waits for a top on that tile.
