@@ -174,8 +174,39 @@ tile's clock gate, where the top's models still meet it::
 
    FAIL flat setup slack at ss across u_tile_r3_c3 (in) -19.5 ps (limit >= 0)
 
-Keeping clock nets off M7 cures the markers but costs the skew. Both needs
-can be met by clock rules that keep double spacing on M4 to M6 and take
-M7's own spacing on M7, so that a clock wire fits on a free M7 track beside
-a kept one. That change, with the clocks back on M4 to M7, has not been
-run.
+Keeping clock nets off M7 cures the markers but costs the skew. Clock
+rules that keep double spacing on M4 to M6 and take M7's own spacing on M7
+would let a clock wire sit on a free M7 track beside a kept one. A trial
+judged that at global routing. It read the tree database of run
+``top-clock-m6``, set the M7 spacing of the ``clock_trunk`` rule and of the
+builder's rules ``CTS_NDR_0`` onwards from 64 to 32 nm, routed globally
+with the clocks on M4 to M7, and ran ``flow/top/report_clock_tree.tcl`` at
+SS on the routed estimate in place of the placement one. The same trial
+with the clocks on M4 to M6 gives the baseline. Neither ran the stage's
+repair.
+
+.. list-table:: Global-route trial from the tree of run top-clock-m6, SS
+   :header-rows: 1
+
+   * - Figure
+     - Clocks on M4 to M6
+     - M4 to M7, single M7 spacing
+   * - Spread of the top's registers
+     - 131.8 ps (585.0 to 716.8)
+     - 110.2 ps (584.5 to 694.6)
+   * - Tile clock pins, nearest and farthest, with the tile's 241.3 ps
+     - 612.3 and 633.1 ps
+     - 600.4 and 620.5 ps
+   * - Port registers over the 47.2 ps limit
+     - 5
+     - 1
+   * - Clock guides on M6 and M7
+     - 145 and 4
+     - 164 and 23
+
+The routed run read 129.6 ps where its baseline estimate reads 131.8 ps, so
+the estimate tracks the routed figure. The M7 rule takes about 22 ps off
+the spread but leaves it above 100 ps, so it cannot close the skew alone.
+The tree also needs the long gated roots of the depth sorter shortened or
+balanced against the routed layers. Neither has been run to a detailed
+route.

@@ -106,11 +106,12 @@ depend on it.
 
 ## Open items
 
-The top on the 58% tile needs its clock skew back. The next step is clock
-rules that keep double spacing on M4 to M6 and take M7's own spacing on M7,
-with the clocks on M4 to M7 again, so that the long gated clock roots can
-use M7 without breaking the spacing to the kept tracks. It has not been
-run. `signoff/pending` lists each check that has not passed, with its
+The top on the 58% tile needs its clock skew back. A global-route trial
+shows that clock rules with M7's own spacing on M7, with the clocks on M4 to
+M7 again, take the top's register spread from 131.8 to 110.2 ps at SS, which
+is still over 100 ps. The depth sorter's long gated clock roots also need
+shortening or balancing on the routed layers. Neither change has been run
+to a detailed route. `signoff/pending` lists each check that has not passed, with its
 figure. The mutants that survive the bench, and the logic that no input
 reaches with two lanes, are in [runs/mutants.rst](runs/mutants.rst).
 
