@@ -177,13 +177,13 @@ tile's clock gate, where the top's models still meet it::
 Keeping clock nets off M7 cures the markers but costs the skew. Clock
 rules that keep double spacing on M4 to M6 and take M7's own spacing on M7
 would let a clock wire sit on a free M7 track beside a kept one. A trial
-judged that at global routing. It read the tree database of run
-``top-clock-m6``, set the M7 spacing of the ``clock_trunk`` rule and of the
-builder's rules ``CTS_NDR_0`` onwards from 64 to 32 nm, routed globally
-with the clocks on M4 to M7, and ran ``flow/top/report_clock_tree.tcl`` at
-SS on the routed estimate in place of the placement one. The same trial
-with the clocks on M4 to M6 gives the baseline. Neither ran the stage's
-repair.
+judged that at global routing with ``runs/probes/clock_layers_trial.tcl``.
+It reads the tree database of run ``top-clock-m6``, sets the M7 spacing of
+the ``clock_trunk`` rule and of the builder's rules ``CTS_NDR_0`` onwards
+from 64 to 32 nm, routes globally with the clocks on M4 to M7, and runs
+``flow/top/report_clock_tree.tcl`` at SS on the routed estimate in place of
+the placement one. The same trial with the clocks on M4 to M6 and the rules
+untouched gives the baseline. Neither runs the stage's repair.
 
 .. list-table:: Global-route trial from the tree of run top-clock-m6, SS
    :header-rows: 1
