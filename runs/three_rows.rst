@@ -210,3 +210,35 @@ the spread but leaves it above 100 ps, so it cannot close the skew alone.
 The tree also needs the long gated roots of the depth sorter shortened or
 balanced against the routed layers. Neither has been run to a detailed
 route.
+
+Own checks
+----------
+
+``make -k checks`` ran inside the same ``make signoff`` on the final views
+of both runs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - Flat timing at SS (``checks-flat-ss``)
+     - FAIL, setup -19.5 ps on 3 endpoints, the stall path into ``u_tile_r3_c3``; skew 129.6 ps against 100 ps
+   * - Flat timing at FF (``checks-flat-ff``)
+     - FAIL, hold -0.4 ps on one endpoint that the report does not name, so whether it lies in the top or inside a tile copy was not read; every path into and out of each tile copy meets hold; skew 97.7 ps, passes
+   * - Latency stages at SS and FF
+     - FAIL at SS on the same stall stage into ``u_tile_r3_c3``; every other stage passes
+   * - Tile position ties
+     - PASS, every copy's ``tile_col`` and ``tile_row`` pins driven by tie cells alone
+   * - SLVT share
+     - PASS, 3.2% of the tile's cells (1,293 of 39,856) and 0.2% of the top's (120 of 53,571)
+   * - Final floorplan, tile
+     - PASS, final utilization 57.6% against 58%, die 96.12 um square
+   * - Final floorplan, top, with the routed M7 keep-out
+     - PASS, 57 items, no routed wire on a kept M7 track (0 of 3,873 M7 shapes)
+   * - Scan shift, tile and flat top
+     - PASS, 4 tile chains of 913 and 914 flops; 16 top chains of 4,365 and 4,366 flops, 69,850 flops, all 5,232,104 clock-gate edges passing
+   * - Four-state reset (Icarus, RTL)
+     - PASS, no control output unknown after reset
+   * - Hand-off views against their sources
+     - the top's Liberty models within 3 ps of the timing run on every arc at SS; the rest was still running when this record was written
