@@ -211,6 +211,26 @@ The tree also needs the long gated roots of the depth sorter shortened or
 balanced against the routed layers. Neither has been run to a detailed
 route.
 
+Sign-off
+--------
+
+The make target ran ``signoff run --record`` on the tile and then the top.
+The tile passes, as in its own run above. The top fails only on its
+clocks, the port skew that the pending list names::
+
+   PASS  drc          3 of 3 items passed, 2821 s
+   FAIL  clocks       15 of 16 items passed, 554 s
+   SIGNOFF FAIL globeflower_hbs (not signed off): 29 passed; failed: clocks; not applicable: frozen, antenna, faults, record
+
+runs/signoff.csv now holds the figures of these two runs. The release bars
+ran on the tile (``--out build/signoff-release/splat_tile``) and gave::
+
+   SIGNOFF PASS splat_tile: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+
+The top's release bars were started beside its sign-off run and stopped
+after five minutes, when a watchdog found under 3 GB of memory free. They
+were not run again, since the top's sign-off failed.
+
 Own checks
 ----------
 
@@ -241,4 +261,4 @@ of both runs.
    * - Four-state reset (Icarus, RTL)
      - PASS, no control output unknown after reset
    * - Hand-off views against their sources
-     - the top's Liberty models within 3 ps of the timing run on every arc at SS; the rest was still running when this record was written
+     - PASS, abstracts against the routed databases, every Liberty model's arcs within 3 ps of the timing run, stand-alone SDCs against the project's
