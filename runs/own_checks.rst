@@ -4,10 +4,9 @@ Own checks and their self-tests
 The project's own scripts cover what ``signoff`` does not measure. You run
 them with ``make checks`` on the final views, and ``make checks-selftest``
 plants a fault for each and passes only if every check then fails. This
-record gives what ran on the final tile of run ``tile-l2-repair`` and the
-final top of run ``top-balanced``, which was routed and filled without the
-ECO round. The checks added since then ran on development views, which their
-own section describes.
+record gives what ran inside ``make signoff`` on the final tile of run
+``tile-three-rows`` and the final top of run ``top-clock-m6``
+(:doc:`three_rows`), from a clean clone of commit ``4c06791``.
 
 Results
 -------
@@ -20,22 +19,28 @@ Results
      - Result
    * - Flat timing at SS (``checks-flat-ss``)
      - both final netlists, the top's SPEF and the tile's for each of 16 copies
-     - FAIL, setup -50.0 ps on 56 endpoints; every path into and out of each tile copy meets setup
+     - FAIL, setup -19.5 ps on 3 endpoints, the stall path into ``u_tile_r3_c3``; every other path into and out of each tile copy meets setup
    * - Flat timing at FF (``checks-flat-ff``)
      - the same at FF
-     - FAIL, hold -13.7 ps on 122 endpoints; every path into and out of each tile copy meets hold
+     - FAIL, hold -0.4 ps on one endpoint that the report does not name; every path into and out of each tile copy meets hold
    * - Skew of ``clk_core``, top and all tiles
      - the same
-     - FAIL at SS, 104.8 ps over 69,464 registers (limit 100), related 356.3 ps; PASS at FF, 79.0 ps
+     - FAIL at SS, 129.6 ps over 69,758 registers (limit 100), related 262.5 ps; PASS at FF, 97.7 ps
+   * - Broadcast hold promise at FF
+     - the same
+     - PASS in all 16 copies, earliest arrival 31.3 ps or more after the copy's mean clock arrival (limit 14 ps)
    * - Latency stages (``checks/latency.tcl``)
-     - both final netlists
-     - PASS, 2 broadcast stages to all 16 tiles, stall register one stage from the 7 front-end clock gates of every tile, edge at check + 3 suppressed
+     - both final netlists and SPEF
+     - FAIL at SS on the stall stage into ``u_tile_r3_c3`` (-19.5 ps); 2 broadcast stages to all 16 tiles and every other stage pass at both corners
+   * - Tile position ties
+     - top ``final.v``
+     - PASS, every copy's ``tile_col`` and ``tile_row`` pins driven by tie cells alone, to its own row and column
    * - SLVT share (``checks/slvt_share.py``)
      - both ``final.odb``
-     - PASS, 1.4% of the tile's cells (556 of 39,743) and 0.2% of the top's (94 of 54,703)
+     - PASS, 3.2% of the tile's cells (1,293 of 39,856) and 0.2% of the top's (120 of 53,571)
    * - Final floorplan, tile
      - tile ``final.odb``
-     - PASS, 51.5% utilization against 58%
+     - PASS, 57.6% utilization against 58%
    * - Final floorplan, top, with the routed M7 keep-out
      - top ``final.odb``
      - PASS, 57 items
@@ -44,13 +49,23 @@ Results
      - PASS, 4 chains of 913 and 914 flops, 3,653 flops, 59 clock gates
    * - Scan shift, flat top (``checks-scan-top``)
      - both final netlists
-     - PASS, 16 chains of 4,347 and 4,348 flops, 69,556 flops, 1,131 clock gates passing all 5,207,124 shift edges; Verilator build 554 s and 12.1 GB
+     - PASS, 16 chains of 4,365 and 4,366 flops, 69,850 flops, 1,132 clock gates passing all 5,232,104 shift edges
    * - Four-state reset (``checks-reset``, Icarus, RTL)
      - ``design.json``
-     - PASS, 5,551 samples of 9 control outputs, none unknown after reset
+     - PASS, 854 samples of each control output, none unknown after reset
+   * - Hand-off views (``checks-views``)
+     - ``build/handoff``
+     - PASS, abstracts, Liberty models within 3 ps of the timing run, stand-alone SDCs
 
 Earlier results
 ---------------
+
+On the final tile of run ``tile-l2-repair`` and the final top of run
+``top-balanced``, routed and filled without the ECO round, flat setup at SS
+was -50.0 ps, flat hold at FF -13.7 ps and the flat skew 104.8 ps at SS.
+On the pair of run ``top-slew-margin`` flat setup was +12.4 ps, flat hold
++1.5 ps and the skew 90.1 ps at SS, and every check passed but the tile's
+final utilization, 58.2% (:doc:`top_slew_margin`).
 
 On the top of run ``top-east`` the flat skew was 227.8 ps at SS and 132.2 ps
 at FF, flat hold -137.2 ps at FF, and one tile-to-tile chain path missed hold
