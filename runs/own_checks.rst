@@ -52,7 +52,7 @@ Results
      - PASS, 16 chains of 4,365 and 4,366 flops, 69,850 flops, 1,132 clock gates passing all 5,232,104 shift edges
    * - Four-state reset (``checks-reset``, Icarus, RTL)
      - ``design.json``
-     - PASS, 854 samples of each control output, none unknown after reset
+     - PASS, 854 samples of each core-side output and 427 of each AXI output, none unknown after reset
    * - Hand-off views (``checks-views``)
      - ``build/handoff``
      - PASS, abstracts, Liberty models within 3 ps of the timing run, stand-alone SDCs
