@@ -76,6 +76,16 @@ set worst [worst_slack -$side]
 set violations [sta::endpoint_violation_count $side]
 progress "timed $check"
 
+# Name the worst path of the corner
+set worst_ends [find_timing_paths -path_delay $side -sort_by_slack]
+if {![llength $worst_ends]} {
+  error "no timed path at $corner"
+}
+set worst_end [lindex $worst_ends 0]
+set worst_from [get_full_name [get_property $worst_end startpoint]]
+set worst_to [get_full_name [get_property $worst_end endpoint]]
+progress [format "worst %s path %.1f ps from %s to %s" $check [get_property $worst_end slack] $worst_from $worst_to]
+
 # Find the worst paths across each tile copy's boundary
 # Paths into a copy pass its input pins and paths out of it its output pins. The clock pin carries no data and is left out.
 set crossings {}
@@ -252,6 +262,7 @@ puts $file "Constraints    $::env(SDC), mode func, clocks propagated"
 puts $file "Unannotated    [llength $unannotated] drivers with loads [lrange $unannotated 0 4]"
 puts $file ""
 puts $file [format "Worst %s slack %.1f ps, %d violating endpoints" $check $worst $violations]
+puts $file "Worst path     from $worst_from to $worst_to"
 puts $file ""
 puts $file [format "%-14s %-4s %10s  %-50s %s" Copy Way "Slack ps" Startpoint Endpoint]
 foreach crossing $crossings {

@@ -22,7 +22,7 @@ Results
      - FAIL, setup -19.5 ps on 3 endpoints, the stall path into ``u_tile_r3_c3``; every other path into and out of each tile copy meets setup
    * - Flat timing at FF (``checks-flat-ff``)
      - the same at FF
-     - FAIL, hold -0.4 ps on one endpoint that the report does not name; every path into and out of each tile copy meets hold
+     - FAIL, hold -0.4 ps from ``scan_in[2]`` to ``u_depth_sorter.g_bank[1].g_slot[9].payload_q[29]/SI`` in the top (named by a second run of the check); every path into and out of each tile copy meets hold
    * - Skew of ``clk_core``, top and all tiles
      - the same
      - FAIL at SS, 129.6 ps over 69,758 registers (limit 100), related 262.5 ps; PASS at FF, 97.7 ps

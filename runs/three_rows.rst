@@ -235,7 +235,12 @@ Own checks
 ----------
 
 ``make -k checks`` ran inside the same ``make signoff`` on the final views
-of both runs.
+of both runs. The flat report named the worst path only for each tile
+copy's boundary, so ``checks/flat_timing.tcl`` now also names the worst
+path of the corner, and ``checks-flat-ff`` ran again on the same views to
+name the hold miss::
+
+   flat_timing ff:  472 s  worst hold path -0.4 ps from scan_in[2] to u_depth_sorter.g_bank[1].g_slot[9].payload_q[29]/SI
 
 .. list-table::
    :header-rows: 1
@@ -245,7 +250,7 @@ of both runs.
    * - Flat timing at SS (``checks-flat-ss``)
      - FAIL, setup -19.5 ps on 3 endpoints, the stall path into ``u_tile_r3_c3``; skew 129.6 ps against 100 ps
    * - Flat timing at FF (``checks-flat-ff``)
-     - FAIL, hold -0.4 ps on one endpoint that the report does not name, so whether it lies in the top or inside a tile copy was not read; every path into and out of each tile copy meets hold; skew 97.7 ps, passes
+     - FAIL, hold -0.4 ps on one endpoint, from ``scan_in[2]`` to ``u_depth_sorter.g_bank[1].g_slot[9].payload_q[29]/SI`` in the top, a register of the late depth-sorter payload clocks; every path into and out of each tile copy meets hold; skew 97.7 ps, passes
    * - Latency stages at SS and FF
      - FAIL at SS on the same stall stage into ``u_tile_r3_c3``; every other stage passes
    * - Tile position ties

@@ -32,7 +32,7 @@ depth-sorter clock roots became slower, and its `clk_core` tree lost its
 balance. The sign-off's `clocks` check fails on port skew (52.0 ps against
 47.15 ps at SS), and the project's flat checks read 129.6 ps of skew
 against 100 ps at SS, -19.5 ps of setup on the stall path into one tile
-and -0.4 ps of hold at FF on one endpoint. The other own checks pass on
+and -0.4 ps of hold at FF from a scan input to a depth-sorter register. The other own checks pass on
 this pair: floorplans and the M7 keep-out, SLVT share, tile position ties,
 scan shift through all chains, four-state reset
 ([runs/three_rows.rst](runs/three_rows.rst)). `signoff/pending` lists the
