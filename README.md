@@ -16,7 +16,8 @@ hold at FF.
 The last pair of levels that gives **SIGNOFF PASS** at both levels is run
 `top-slew-margin` (flow of commit `c11d7b9`, top models of `db522ea`). Its
 tile holds 58.2% final utilization against the specification's 58%, so
-that pair is not released.
+that pair is not released. You rebuild it with `make signoff` at commit
+`58ede30`, whose flow is that of the run.
 
 The flow at this commit builds a tile that meets 58%. Run
 `tile-three-rows` rounds the tile's core up to a whole row pair in the same
@@ -31,12 +32,12 @@ tile with three markers. The top then routed with no violation, but its
 depth-sorter clock roots became slower, and its `clk_core` tree lost its
 balance. The sign-off's `clocks` check fails on port skew (52.0 ps against
 47.15 ps at SS), and the project's flat checks read 129.6 ps of skew
-against 100 ps at SS, -19.5 ps of setup on the stall path into one tile
-and -0.4 ps of hold at FF from a scan input to a depth-sorter register. The other own checks pass on
-this pair: floorplans and the M7 keep-out, SLVT share, tile position ties,
-scan shift through all chains, four-state reset
-([runs/three_rows.rst](runs/three_rows.rst)). `signoff/pending` lists the
-misses.
+against 100 ps at SS, -19.5 ps of setup on the stall path into one tile,
+and -0.4 ps of hold at FF from a scan input to a depth-sorter register. The
+other own checks pass on this pair: floorplans and the M7 keep-out, SLVT
+share, tile position ties, scan shift through all chains, four-state reset
+and the hand-off views ([runs/three_rows.rst](runs/three_rows.rst)).
+`signoff/pending` lists the misses.
 
 ## Targets and results
 
@@ -114,8 +115,8 @@ shows that clock rules with M7's own spacing on M7, with the clocks on M4 to
 M7 again, take the top's register spread from 131.8 to 110.2 ps at SS, which
 is still over 100 ps. The depth sorter's long gated clock roots also need
 shortening or balancing on the routed layers. Neither change has been run
-to a detailed route. `signoff/pending` lists each check that has not passed, with its
-figure. The mutants that survive the bench, and the logic that no input
+to a detailed route. `signoff/pending` lists each check that has not
+passed, with its figure. The mutants that survive the bench, and the logic that no input
 reaches with two lanes, are in [runs/mutants.rst](runs/mutants.rst).
 
 ## History
