@@ -242,6 +242,11 @@ name the hold miss::
 
    flat_timing ff:  472 s  worst hold path -0.4 ps from scan_in[2] to u_depth_sorter.g_bank[1].g_slot[9].payload_q[29]/SI
 
+``make checks-selftest-timing`` then ran on the changed check, and every
+timing and layout check failed on its planted fault::
+
+   selftest: 2001 s  every check failed on its fault
+
 .. list-table::
    :header-rows: 1
 
