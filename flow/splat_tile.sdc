@@ -22,14 +22,11 @@ set_clock_uncertainty -hold 8 [get_clocks clk_core]
 set period [get_property [get_clocks clk_core] period]
 
 # Set scan_en by mode
+# Mode func holds scan_en low. Modes shift and flow leave it free, so that shift times scan_en into every scan flop's SE pin and every clock gate's test pin against its budget.
 if {$mode eq "func"} {
-  # The functional mode shifts nothing
   set_case_analysis 0 [get_ports scan_en]
-} elseif {$mode eq "shift"} {
-  # The shift mode captures nothing
-  set_case_analysis 1 [get_ports scan_en]
-} else {
-  # The flow keeps scan_en free for hold repair of the shift paths, but its setup is judged only in shift, at 10 ns, so it does not steer placement here.
+} elseif {$mode eq "flow"} {
+  # Keep scan_en free for hold repair of the shift paths. Its setup is judged in mode shift at 10 ns, so it does not steer placement at 943 ps.
   set_false_path -setup -from [get_ports scan_en]
 }
 
