@@ -29,7 +29,8 @@ module cand_intake
   output logic [7:0]            intake_count,
 
   output logic                  bin_error_event,
-  output logic                  idle
+  output logic                  idle,
+  output logic                  commit_idle
 );
 
   // Reserved bits 95:87 are dropped at the port
@@ -78,6 +79,20 @@ module cand_intake
   logic                  emit;
   logic                  ready_next;
 
+  logic                  hold_seen_q;
+  logic                  port_open_q;
+  logic                  port_fresh_q;
+  logic [7:0]            port_bin_x_q;
+  logic [7:0]            port_bin_y_q;
+  logic                  port_new_bin;
+  logic                  push_fresh;
+  logic                  port_open_next;
+  logic                  port_fresh_next;
+  logic                  head_fresh_q;
+  logic                  spare_fresh_q;
+  logic                  head_fresh_next;
+  logic                  spare_fresh_next;
+
   // Accept into the skid buffer
   assign cand_ready = ready_q & rst_n;
   assign push = cand_valid & cand_ready;
@@ -88,15 +103,43 @@ module cand_intake
   assign spare_load = push & (spare_valid_q | ~head_free);
   assign head_load = head_free & (spare_valid_q | push);
 
+  // Follow the bins in the order that the port takes their words
+  // A word belongs to the settings before a commit unless it opens a bin at the port after cand_ready has seen the hold.
+  // Such a fresh word, possible only when its index closes an open bin, waits in the buffer until the commit is done.
+  assign port_new_bin = ~port_open_q | (cand_data[CAND_BIN_X+:8] != port_bin_x_q) | (cand_data[CAND_BIN_Y+:8] != port_bin_y_q);
+  assign push_fresh = port_new_bin ? hold_seen_q : port_fresh_q;
+  assign port_open_next = push ? ~cand_data[CAND_LAST] & ~cand_data[CAND_EMPTY] : port_open_q;
+  assign port_fresh_next = push ? push_fresh : port_fresh_q;
+  assign head_fresh_next = head_load ? (spare_valid_q ? spare_fresh_q : push_fresh) : head_fresh_q;
+  assign spare_fresh_next = spare_load ? push_fresh : spare_fresh_q;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       head_valid_q <= 1'b0;
       spare_valid_q <= 1'b0;
       ready_q <= 1'b0;
+      hold_seen_q <= 1'b0;
+      port_open_q <= 1'b0;
+      port_fresh_q <= 1'b0;
+      head_fresh_q <= 1'b0;
+      spare_fresh_q <= 1'b0;
     end else begin
       head_valid_q <= head_valid_next;
       spare_valid_q <= spare_valid_next;
       ready_q <= ready_next;
+      hold_seen_q <= hold;
+      port_open_q <= port_open_next;
+      // Clear the fresh marks once the commit is done, since its words then belong to the live settings
+      port_fresh_q <= port_fresh_next & hold;
+      head_fresh_q <= head_fresh_next & hold;
+      spare_fresh_q <= spare_fresh_next & hold;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (push) begin
+      port_bin_x_q <= cand_data[CAND_BIN_X+:8];
+      port_bin_y_q <= cand_data[CAND_BIN_Y+:8];
     end
   end
 
@@ -136,7 +179,7 @@ module cand_intake
   assign out_load = ~out_valid_q | intake_ready;
   assign close_last = out_load & closing_q;
   assign close_error = out_load & ~closing_q & head_valid_q & bin_open_q & ~same_bin;
-  assign take_word = out_load & ~closing_q & head_valid_q & (bin_open_q ? same_bin : ~hold);
+  assign take_word = out_load & ~closing_q & head_valid_q & (bin_open_q ? same_bin : ~(hold & head_fresh_q));
   assign take_empty = take_word & head_empty;
   assign take_candidate = take_word & ~head_empty;
   assign emit = close_last | close_error | take_word;
@@ -144,8 +187,9 @@ module cand_intake
 
   assign bin_open_next = take_candidate | (bin_open_q & ~close_last & ~close_error & ~take_empty);
 
-  // Take no word while hold is high and no bin is open, so no new bin can start
-  assign ready_next = ~spare_valid_next & ~(hold & ~bin_open_next);
+  // Take no word of a new bin while hold is high
+  // The port judges the boundary on the words that it has taken, including the one that moves at this edge.
+  assign ready_next = ~spare_valid_next & ~(hold & ~(port_open_next & ~port_fresh_next));
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -205,7 +249,10 @@ module cand_intake
 
   assign intake_valid = out_valid_q & rst_n;
 
-  // Count a word that waits for hold to fall as outside every bin
-  assign idle = ~bin_open_q & ~out_valid_q & (~head_valid_q | hold);
+  // Report idle with no word in the block
+  assign idle = ~bin_open_q & ~out_valid_q & ~head_valid_q;
+
+  // Report idle for the commit with no word of the old settings in the block or at the port
+  assign commit_idle = ~bin_open_q & ~out_valid_q & ~(head_valid_q & ~head_fresh_q) & ~(spare_valid_q & ~spare_fresh_q) & ~push;
 
 endmodule

@@ -81,6 +81,7 @@ module globeflower_hbs
   logic intake_hold;
   logic bin_error_event;
   logic intake_idle;
+  logic intake_commit_idle;
   logic boost_idle;
   logic sorter_idle;
   logic setup_idle;
@@ -199,7 +200,8 @@ module globeflower_hbs
     .intake_error   (intake_error),
     .intake_count   (intake_count),
     .bin_error_event(bin_error_event),
-    .idle           (intake_idle)
+    .idle           (intake_idle),
+    .commit_idle    (intake_commit_idle)
   );
 
   radiance_boost u_radiance_boost (
@@ -379,8 +381,8 @@ module globeflower_hbs
     .idle               (drain_idle)
   );
 
-  assign pipeline_idle = intake_idle && boost_idle && sorter_idle && setup_idle && issue_idle;
-  assign block_idle = pipeline_idle && drain_idle;
+  assign pipeline_idle = intake_commit_idle && boost_idle && sorter_idle && setup_idle && issue_idle;
+  assign block_idle = intake_idle && boost_idle && sorter_idle && setup_idle && issue_idle && drain_idle;
 
   axi_cfg u_axi_cfg (
     .clk_cfg        (clk_cfg),
