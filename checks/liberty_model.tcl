@@ -54,10 +54,9 @@ foreach line [split [read $file] \n] {
 close $file
 
 # Free the ports that the mode holds constant
-# The models are written in the flow's own mode, in which scan_en is free and its setup is judged only in shift, so its hold arc is measured here too.
+# The models are written with scan_en free and timed for setup and hold, as the shift mode times it.
 foreach port $cased {
   unset_case_analysis [get_ports $port]
-  set_false_path -setup -from [get_ports $port]
 }
 
 # Count every port from its clock edge, without uncertainty or derates

@@ -12,6 +12,8 @@ VIEWS_STA = sta -no_splash -exit -threads $(NUM_THREADS)
 # Slack tolerances in ps
 STANDALONE_SDC_TOLERANCE = 1
 LIBERTY_MODEL_TOLERANCE = 3
+# The shift budget of scan_en, 30% of the 10 ns shift period
+SCAN_ENABLE_BUDGET = 3000
 
 # Run a check, keep its output as the report and pass on its status
 run_view_check = mkdir -p $(VIEWS_CHECKS_DIR) && ( $(1) > $(2) 2>&1; status=$$?; cat $(2); exit $$status )
@@ -41,6 +43,19 @@ $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),\
   $(eval $(call standalone_sdc,$(TILE),$(TILE_DIR),$(TILE_SDC),$(mode),$(corner),$(call tile_handoff_libs,$(corner))))\
   $(eval $(call standalone_sdc,$(TOP),$(TOP_DIR),$(TOP_SDC),$(mode),$(corner),$(call top_handoff_libs,$(corner))))))
 
+# Report the timing of scan_en in mode shift, one corner a session
+# $(1) level, $(2) its folder, $(3) its SDC, $(4) corner, $(5) libraries
+define scan_enable_report
+$(2)/handoff/$(1)_scan_enable_$(4).rpt: $(2)/final.odb $(2)/final_$(4).spef $(3) $(5) flow/scan_enable.tcl
+	@mkdir -p $(2)/handoff
+	INPUT=$(2)/final.odb SPEF=$(2)/final_$(4).spef SDC=$(3) CORNER=$(4) LIBS="$(5)" BUDGET=$(SCAN_ENABLE_BUDGET) OUTPUT=$$@.partial \
+	  $$(OPENROAD) -log $(2)/handoff/$(1)_scan_enable_$(4).log flow/scan_enable.tcl
+	@mv $$@.partial $$@
+endef
+$(foreach corner,$(HANDOFF_CORNERS),\
+  $(eval $(call scan_enable_report,$(TILE),$(TILE_DIR),$(TILE_SDC),$(corner),$(call tile_handoff_libs,$(corner))))\
+  $(eval $(call scan_enable_report,$(TOP),$(TOP_DIR),$(TOP_SDC),$(corner),$(call top_handoff_libs,$(corner)))))
+
 tile_handoff_sdcs = $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(TILE_DIR)/handoff/$(TILE)_$(mode)_$(corner).sdc))
 top_handoff_sdcs = $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(TOP_DIR)/handoff/$(TOP)_$(mode)_$(corner).sdc))
 views-sdc: $(tile_handoff_sdcs) $(top_handoff_sdcs)
@@ -50,8 +65,10 @@ views-sdc: $(tile_handoff_sdcs) $(top_handoff_sdcs)
 handoff_sources = $(2)/final.gds $(3)/$(1).lef $(foreach corner,$(MODEL_CORNERS),$(3)/$(1)_$(corner).lib) \
   $(2)/final.v $(foreach corner,$(HANDOFF_CORNERS),$(2)/final_$(corner).spef) $(4)
 handoff_name = $(patsubst final.%,$(1).%,$(patsubst final_%,$(1)_%,$(notdir $(2))))
-tile_handoff_sources = $(call handoff_sources,$(TILE),$(TILE_DIR),$(TILE_VIEWS),$(tile_handoff_sdcs))
-top_handoff_sources = $(call handoff_sources,$(TOP),$(TOP_DIR),$(TOP_VIEWS),$(top_handoff_sdcs))
+tile_scan_enable_reports = $(foreach corner,$(HANDOFF_CORNERS),$(TILE_DIR)/handoff/$(TILE)_scan_enable_$(corner).rpt)
+top_scan_enable_reports = $(foreach corner,$(HANDOFF_CORNERS),$(TOP_DIR)/handoff/$(TOP)_scan_enable_$(corner).rpt)
+tile_handoff_sources = $(call handoff_sources,$(TILE),$(TILE_DIR),$(TILE_VIEWS),$(tile_handoff_sdcs) $(tile_scan_enable_reports))
+top_handoff_sources = $(call handoff_sources,$(TOP),$(TOP_DIR),$(TOP_VIEWS),$(top_handoff_sdcs) $(top_scan_enable_reports))
 tile_handoff_files = $(foreach file,$(tile_handoff_sources),$(HANDOFF_DIR)/$(TILE)/$(call handoff_name,$(TILE),$(file)))
 top_handoff_files = $(foreach file,$(top_handoff_sources),$(HANDOFF_DIR)/$(TOP)/$(call handoff_name,$(TOP),$(file)))
 

@@ -77,6 +77,10 @@ read_sdc $::env(SDC)
 rename set_driving_cell {}
 rename sdc_set_driving_cell set_driving_cell
 
+# Give scan_en its setup arc
+# The flow's mode leaves scan_en free but out of setup, and the model keeps its setup arc so that the next level times it in shift.
+unset_path_exceptions -setup -from [get_ports scan_en]
+
 # Read the extracted wires, or estimate them on a placed database
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_wire_rc -clock -layer M5
