@@ -114,8 +114,10 @@ Second review
        follows with one candidate. Its first passes would look up a profile
        table that is still being loaded over the 16-bit cfg bus.
      - High
-     - A commit closes intake at the next bin boundary, waits until every
-       accepted bin has issued its last drain read, loads the profile into
+     - A commit divides the candidate stream at the port. Words taken before
+       it keep the old settings with their bins, and the port takes no word
+       of a new bin while it waits. The core waits until every bin of the
+       old settings has issued its last drain read, loads the profile into
        all tiles, and only then lets intake resume.
      - Bench run ``test=config``, commits at the end of a drain and to an idle
        block followed at once by a bin

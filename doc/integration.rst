@@ -128,6 +128,9 @@ Clocks
 uncertainty on ``clk_core``, 55 ps on ``clk_cfg`` and 8 ps of hold
 uncertainty on both, with a 5% derate early and late on cells and nets.
 
+``clk_cfg`` may be stopped while no AXI access is in progress, as
+:doc:`interface` defines it. The core renders without it.
+
 The block balances its own tree. The chip's tree must balance the block's
 insertion delay, from its clock pin to its registers, against the chip's
 registers that talk to the block. The timing models give it as their
@@ -217,10 +220,10 @@ The sign-off times shift mode itself, and this table was not traced further.
 Resets
 ------
 
-``rst_core_n`` and ``rst_cfg_n`` are active low and may be asserted
-asynchronously. Each is released inside the block through its own domain's
-two-flop synchronizer, and the core reset then passes one spine register and
-one tile register on its way into the tiles.
+``rst_core_n`` and ``rst_cfg_n`` are active low and may be asserted and
+released asynchronously. Each is synchronized inside the block by its own
+domain's two-flop synchronizer, and the core reset then passes one spine
+register and one tile register on its way into the tiles.
 
 Hold each reset low for at least 16 cycles of ``clk_core`` and 8 cycles of
 ``clk_cfg``, with both clocks running. That covers both domains'
@@ -239,8 +242,9 @@ Reset                  Effect
                        flight without a response. Rendering is unaffected
 =====================  =======================================================
 
-No port accepts a transfer while the logic behind it is in reset, and the
-AXI4-Lite slave accepts nothing while either domain is in reset.
+The Resets section of :doc:`specification` gives the edges at which a port
+can still complete a transfer after its reset pin falls, and how the
+AXI4-Lite slave answers an access that it takes while the core enters reset.
 
 Scan
 ----

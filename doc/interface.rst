@@ -12,9 +12,9 @@ Top ports
 Port                   Dir   Width  Clock       Notes
 =====================  ====  =====  ==========  =================================
 ``clk_core``           in    1                  943 ps
-``rst_core_n``         in    1                  Asynchronous assertion, low
+``rst_core_n``         in    1      clk_core    Active low, synchronized
 ``clk_cfg``            in    1                  1886 ps
-``rst_cfg_n``          in    1                  Asynchronous assertion, low
+``rst_cfg_n``          in    1      clk_cfg     Active low, synchronized
 ``cand_valid``         in    1      clk_core    Candidate stream
 ``cand_ready``         out   1      clk_core
 ``cand_data``          in    96     clk_core    Layout in :doc:`specification`
@@ -49,17 +49,21 @@ of ``clk_core`` at which valid and ready are both high, and a valid output
 holds its data until it moves. ``cand_ready`` and ``drain_valid`` are low in
 every cycle in which the core is in reset.
 
-The AXI4-Lite slave handles one access at a time. Its ready outputs come
-from registers, because the 945 ps budgets on both sides leave no room for a
-path from valid to ready. It raises ``axi_awready`` and ``axi_wready``
-together, one cycle after a cycle in which both ``axi_awvalid`` and
-``axi_wvalid`` are high and no access is in progress. It raises
-``axi_arready`` in the same way after ``axi_arvalid``, but only when no write
-is offered, so a write and a read offered in the same cycle are taken write
-first, and a read of the same address returns the written value. A read
-offered one or more cycles before a write is taken first. The response follows once the access
-has crossed to ``clk_core`` and back. No ready output is high in a cycle in
-which the configuration domain is in reset or sees the core domain in reset.
+The AXI4-Lite slave handles one access at a time. An access is in progress
+from the cycle in which it is taken until its crossing has returned to idle,
+at most two ``clk_cfg`` cycles after its response is taken. The ready outputs
+come from registers, because the 945 ps budgets on both sides leave no room
+for a path from valid to ready. The slave raises ``axi_awready`` and
+``axi_wready`` together, one cycle after a cycle in which a write is offered
+and no access is in progress. A write counts as offered when ``axi_awvalid``
+and ``axi_wvalid`` are both high. The slave raises ``axi_arready`` in the same
+way after ``axi_arvalid``, but only when no write is offered, so a write and a
+read offered in the same cycle are taken write first, and a read of the same
+address returns the written value. A read offered one or more cycles before a
+write is taken first. The response follows once the access has crossed to
+``clk_core`` and back. No ready output is high in a cycle in which the
+configuration domain is in reset or the slave sees the core domain in reset,
+as the Resets section of :doc:`specification` gives it.
 
 Register map
 ------------
@@ -93,7 +97,11 @@ Address         Register            Access  Reset        Fields
 ==============  ==================  ======  ===========  ==========================
 
 A read of a setting or table returns its shadow, the value last written, even
-before a commit. ``STATUS.idle`` is 1 when no bin is open or in flight.
+before a commit. ``STATUS.idle`` is 1 when no bin is open or in flight. A bin
+is in flight until its last beat has left on the drain stream.
+``STATUS.idle`` is a registered copy of the block's idle state, so it falls
+one ``clk_core`` cycle after the port takes a word and rises two cycles after
+the last beat leaves.
 
 Requests that meet
 ------------------
@@ -113,9 +121,9 @@ A write to ``STATUS.bin_error`` during a       Clears the bit, answered OKAY
 commit
 A framing error while ``bin_error`` is being   The new error wins; the bit stays
 cleared                                        set
-A commit while the block is idle               Applied at once; intake stays
-                                               closed for the 16 cycles of the
-                                               profile load
+A commit while the block is idle               Applied at once. Intake stays
+                                               closed for 19 cycles, 16 of them
+                                               for the profile load
 A stall during a drain                         Cannot occur; ``stall`` is 0 while
                                                a bin drains, which the testbench
                                                asserts

@@ -71,14 +71,17 @@ rules, in this order:
 1. A word whose bin index differs from that of the open bin first closes the
    open bin as if its last word had carried ``last``, and sets the sticky
    ``bin_error`` status bit and the error flag of the closed bin's beats.
+   ``bin_error`` is set when the block frames the word, which can be long
+   after ``cand_ready`` took it while the block is backed up, and before the
+   first beat of the bin that the word closed.
 2. A word with ``empty`` set carries no candidate. It closes the bin of its
    index, which is rendered with the candidates it already has (none, for a
    bin that was not open). The ``last`` bit of such a word is ignored.
 3. Any other word adds one candidate to the bin of its index, and closes it if
    ``last`` is set.
 
-Every closed bin is drained, so every bin index that appears on the stream
-leaves on the drain stream exactly once, in arrival order.
+Every closed bin leaves on the drain stream exactly once, in arrival order.
+An index that appears again after its bin closed opens a new bin.
 
 Radiance boost
 --------------
@@ -294,7 +297,8 @@ Banks and drain reads
 Each tile holds 32 pixels in four banks, bank ``k`` being local row ``k``. A
 pixel holds ``C_red``, ``C_green``, ``C_blue`` (U16 each), ``T`` (U8) and a
 written bit. Reset clears every written bit, and the bank contents themselves
-have no reset.
+have no reset. A drain read returns ``C`` = 0 and ``T`` = 255 for a pixel
+that has not been written since reset or since its last drain read.
 
 A drain-read pass whose command for the tile's column names the tile's row
 takes the short path. At the edge that ends its T0 cycle the tile loads four
@@ -357,17 +361,36 @@ drain command leaves ``drain_ctrl``.
 Configuration and commit
 ------------------------
 
-Software writes settings and tables into shadow registers over AXI4-Lite; the
+Software writes settings and tables into shadow registers over AXI4-Lite. The
 register map is in :doc:`interface`. Writing 1 to ``COMMIT.go`` asks the core
 to apply every shadow. The write is answered once the core has latched the
-request, which sets ``STATUS.commit_pending``. The core then stops accepting
-candidates at the next bin boundary (at once if no bin is open) and waits until
-every accepted bin has issued its last drain read. It then copies every shadow
-to the live settings, loads the profile table into all sixteen tiles over the
-cfg bus (16 writes of two entries), and clears ``commit_pending``. Intake
-resumes in the next cycle. No bin is therefore rendered with a mix of old and
-new settings, and no bin can issue before the new profile has reached every
-tile.
+request, which sets ``STATUS.commit_pending``.
+
+The commit divides the candidate stream at the port, on the words in the
+order that ``cand_ready`` takes them. Every word that the port took before
+``COMMIT`` was latched belongs to the old settings, together with its whole
+bin. Because ``cand_ready`` is registered, one word can still move at the
+first rising edge of ``clk_core`` after ``commit_pending`` rises. That word
+also counts as taken before the commit, so its bin renders with the old
+settings. While ``commit_pending`` is set, the port takes the rest of a bin
+that is open at the port and no word of a new bin. A bin is open at the port
+from the first of its words that the port takes until the port takes a word
+with ``last`` or ``empty`` set or a word of another index.
+
+After that first edge, the one exception is a word whose index differs from
+that of the bin open at the port (framing rule 1), since the port sees the
+index only once it has taken the word. That word closes the open bin, which
+keeps the old settings, and is marked as taken after the commit. It waits in
+the intake until the commit is done, and its own bin renders with the new
+settings. The port takes no further word until the commit is done.
+
+The core waits until every bin of the old settings has issued its last drain
+read. It then copies every shadow to the live settings, loads the profile
+table into all sixteen tiles over the cfg bus (16 writes of two entries) and
+clears ``commit_pending``. ``cand_ready`` rises again one cycle later.
+
+No bin is therefore rendered with a mix of old and new settings, and no bin
+can issue before the new profile has reached every tile.
 
 While ``commit_pending`` is set, reads work as usual, and writes to any
 setting, table or ``COMMIT`` are answered SLVERR and change nothing.
@@ -379,7 +402,35 @@ Performance counters
 register into the broadcast, which equals the number of splat passes.
 ``PERF_STALLED`` counts the cycles in which ``stall`` is 1. Both are 32 bits,
 cleared by the core reset, and wrap. The figure ``stall_pct`` is
-``100 * PERF_STALLED / PERF_ISSUED`` over a workload. Its limit is 15%.
+``100 * PERF_STALLED / PERF_ISSUED`` over the sustained portrait workload, and
+its limit is 15%.
+
+The sustained portrait workload is the testbench's run ``test=workload``. It
+loads these settings and then sends 48 bins at random indices (``bin_x`` 0 to
+125, ``bin_y`` 0 to 188), back to back, with no gap on the candidate stream
+and ``drain_ready`` held high.
+
+=================  ===========================================================
+Setting            Value
+=================  ===========================================================
+``FOCUS_DEPTH``    0x2000
+``COC_GAIN``       0x0200
+``RADIUS_LIMITS``  ``RADIUS_MIN`` 32 and ``RADIUS_MAX`` 384 (2 and 24 pixels)
+``IMAGE_CENTRE``   ``X`` 2016, ``Y`` 1512
+``CAT_EYE_GAIN``   2
+``OPACITY``        0xE0
+``GAIN[i]``        0x100 + 24i
+``PROFILE[i]``     150 + 3i, plus 24 where i mod 6 is 2 or 3, except
+                   ``PROFILE[30]`` = 200 and ``PROFILE[31]`` = 96
+=================  ===========================================================
+
+Every bin has 16 candidates, one sorter pass, and closes with ``last``. Each
+candidate is centred over the bin and an 8-pixel margin, with ``pos_x`` from
+-8.0 to 39.75 and ``pos_y`` from -8.0 to 23.75. Nine in ten lie behind
+``FOCUS_DEPTH`` at a depth chosen for a radius of 2 to 24 pixels, skewed
+towards small radii, and the rest lie in front of it with radii of 2 to 4
+pixels. Each colour channel is 1023 in half the cases and otherwise 500 to
+1023, and ``clipped`` is 0 to 31.
 
 Resets
 ------
@@ -388,8 +439,15 @@ Each domain has a two-flop synchronizer on its reset pin. A domain is in reset
 from the first cycle in which its synchronizer output is asserted until the
 first cycle in which it is released. Every valid and ready output is gated by
 that synchronized reset, so no port completes a transfer in a cycle in which
-the logic behind it is in reset. The tiles take the core reset through one
-register in the spine and one in the tile.
+its domain is in reset. The synchronizer delays assertion as well as release,
+so a port can still complete a transfer at the first two edges of its clock
+after the pin falls. The tiles take the core reset through one register in
+the spine and one in the tile.
+
+The AXI4-Lite slave sees the core reset through a synchronizer of its own on
+``clk_cfg``, and its ready outputs are also gated by that view. It can
+therefore still take an access at up to three rising edges of ``clk_cfg``
+after ``rst_core_n`` falls, and it answers every such access with SLVERR.
 
 ========================  =====================================================
 Event                     Effect
