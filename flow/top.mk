@@ -36,9 +36,12 @@ TOP_ECO_NEIGHBOR_HALO = 0.6
 top_swap_input = $(if $(filter repair,$(TOP_ECO)),$(TOP_DIR)/eco.odb,$(TOP_DIR)/route.odb)
 top_finish_input = $(if $(filter none,$(TOP_ECO)),$(TOP_DIR)/route.odb,$(TOP_DIR)/eco_swap.odb)
 TOP_ROUTING_LAYERS = M2-M7
-# Keep clock nets off M7
-# Clock nets carry double spacing, and with every third M7 track kept for the image bus each free track lies beside a kept one, so no clock wire on M7 can meet its spacing. Run top-three-rows ended detailed routing with three such markers on depth-sorter clock roots.
-TOP_CLOCK_LAYERS = M4-M6
+# Route clock nets on M4 to M7, with M7 at its own spacing
+# Clock nets carry double spacing on M4 to M6. On M7 every free track lies beside a track kept for the image bus, so the clock rules take M7's own spacing there. Run top-three-rows ended detailed routing with three markers where double spacing held on M7, and run top-clock-m6 lost its skew with the clocks off M7.
+TOP_CLOCK_LAYERS = M4-M7
+# Estimate clock wires at the tree stage as slow as global routing makes them
+# The scale multiplies the RC delay of the clock wire estimate. Global routing of run top-clock-m6 left the depth sorter's long gated roots late against the tree's balance on the plain estimate.
+TOP_CLOCK_WIRE_SCALE = 1.0
 # Reserve routing capacity by layer
 # The first global route of the top held the tile's reserves and overflowed around the drain FIFO at the spine's east end, so the spine's layers keep less and the floorplan has an east margin of about three channels. M2 keeps the tile's 0.50, since 0.35 there left detailed routing at 2 h 6 min in run top-east. The tiles' M6 supply pins and the kept M7 tracks already block part of M6 and M7.
 TOP_LAYER_ADJUSTMENTS = M2 0.50 M3 0.20 M4 0.15 M5 0.20 M6 0.15 M7 0.05
@@ -151,18 +154,18 @@ $(TOP_DIR)/place.png: $(TOP_DIR)/place.odb flow/top/image_top.tcl
 
 # Build the clock trees, then repair setup and hold
 $(TOP_DIR)/cts.stamp: $(TOP_DIR)/place.odb $(TILE_LIB_SS) $(TILE_LIB_FF) $(TOP_SDC) flow/libraries.tcl flow/top/libraries_top.tcl flow/setup.tcl flow/report.tcl flow/repair.tcl flow/top/cts_top.tcl flow/top/clock_trunk.tcl flow/top/balance_clock.tcl FORCE
-	@$(stamp) $(KIT) $(TOP_SETUP_MARGIN) $(TOP_HOLD_MARGIN) $(NUM_THREADS)
+	@$(stamp) $(KIT) $(TOP_SETUP_MARGIN) $(TOP_HOLD_MARGIN) $(TOP_CLOCK_WIRE_SCALE) $(NUM_THREADS)
 $(TOP_DIR)/cts.odb: $(TOP_DIR)/cts.stamp
-	$(top_env) $(top_tile_env) INPUT=$(TOP_DIR)/place.odb OUTPUT=$@ SETUP_MARGIN=$(TOP_SETUP_MARGIN) HOLD_MARGIN=$(TOP_HOLD_MARGIN) \
+	$(top_env) $(top_tile_env) INPUT=$(TOP_DIR)/place.odb OUTPUT=$@ SETUP_MARGIN=$(TOP_SETUP_MARGIN) HOLD_MARGIN=$(TOP_HOLD_MARGIN) CLOCK_WIRE_SCALE=$(TOP_CLOCK_WIRE_SCALE) \
 	  $(OPENROAD) -log $(TOP_DIR)/cts.log flow/top/cts_top.tcl
 
-# Route globally and repair on the routed estimate
-$(TOP_DIR)/route_global.stamp: $(TOP_DIR)/cts.odb $(TILE_LIB_SS) $(TILE_LIB_FF) $(TOP_SDC) flow/libraries.tcl flow/top/libraries_top.tcl flow/setup.tcl flow/report.tcl flow/repair.tcl flow/route_global.tcl FORCE
+# Route globally, repair on the routed estimate and report the clock tree on it
+$(TOP_DIR)/route_global.stamp: $(TOP_DIR)/cts.odb $(TILE_LIB_SS) $(TILE_LIB_FF) $(TOP_SDC) flow/libraries.tcl flow/top/libraries_top.tcl flow/setup.tcl flow/report.tcl flow/repair.tcl flow/route_global.tcl flow/top/route_global_top.tcl flow/top/report_clock_tree.tcl FORCE
 	@$(stamp) $(KIT) $(TOP_SETUP_MARGIN) $(TOP_HOLD_MARGIN) $(TOP_ROUTING_LAYERS) $(TOP_CLOCK_LAYERS) $(TOP_LAYER_ADJUSTMENTS) $(NUM_THREADS) incremental $(TOP_REPAIR_SLEW_MARGIN) $(TOP_REPAIR_CAP_MARGIN)
 $(TOP_DIR)/route_global.odb: $(TOP_DIR)/route_global.stamp
 	$(top_env) $(top_tile_env) $(top_route_env) INPUT=$(TOP_DIR)/cts.odb OUTPUT=$@ SETUP_MARGIN=$(TOP_SETUP_MARGIN) HOLD_MARGIN=$(TOP_HOLD_MARGIN) INCREMENTAL_REPAIR=1 \
 	  REPAIR_SLEW_MARGIN=$(TOP_REPAIR_SLEW_MARGIN) REPAIR_CAP_MARGIN=$(TOP_REPAIR_CAP_MARGIN) \
-	  $(OPENROAD) -log $(TOP_DIR)/route_global.log flow/route_global.tcl
+	  $(OPENROAD) -log $(TOP_DIR)/route_global.log flow/top/route_global_top.tcl
 
 # Route in detail, then repair any markers left
 # When the route stops on markers, the nets that they name lose their wires and are routed again from their guides.

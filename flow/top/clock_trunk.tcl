@@ -527,16 +527,33 @@ proc assign_trunk_rule {} {
     set tech_layer [$tech findLayer $layer]
     lappend rules $layer [::trunk::um [$tech_layer getWidth]]
   }
+  # Keep M7 at its own spacing
+  # Every third M7 track is kept for the image bus, so each free track lies one spacing from a kept one.
   set spacing {}
   foreach layer {M4 M5 M6 M7} {
     set tech_layer [$tech findLayer $layer]
-    lappend spacing $layer [::trunk::um [expr {2 * [$tech_layer getSpacing]}]]
+    set factor [expr {$layer eq "M7" ? 1 : 2}]
+    lappend spacing $layer [::trunk::um [expr {$factor * [$tech_layer getSpacing]}]]
   }
   create_ndr -name clock_trunk -width $rules -spacing $spacing
   foreach net $::trunk::designed_nets {
     assign_ndr -ndr clock_trunk -net [$net getName]
   }
   puts "trunk: clock_trunk rule on [llength $::trunk::designed_nets] nets"
+}
+
+# Give the tree builder's rules M7's own spacing, as the trunk's rule has it
+proc relax_clock_rules_m7 {} {
+  set m7 [[ord::get_db_tech] findLayer M7]
+  set count 0
+  foreach rule [[ord::get_db_block] getNonDefaultRules] {
+    set layer_rule [$rule getLayerRule $m7]
+    if {$layer_rule ne "NULL" && [$layer_rule getSpacing] != [$m7 getSpacing]} {
+      $layer_rule setSpacing [$m7 getSpacing]
+      incr count
+    }
+  }
+  puts "trunk: M7 spacing of $count clock rules set to [::trunk::um [$m7 getSpacing]] um"
 }
 
 # Give the slow-corner arrival at a pin in ps, as the balancing script reads it

@@ -7,6 +7,18 @@ source flow/report.tcl
 source flow/repair.tcl
 source flow/top/clock_trunk.tcl
 source flow/top/balance_clock.tcl
+
+# Scale the clock wire estimate to the routed wires
+# The scale multiplies the RC delay of M5's values, which the setup gives clock wires, so that the balancing below sees
+# long clock nets as slow as global routing makes them.
+set file [open $::env(PLATFORM_DIR)/setRC.tcl]
+if {![regexp -line {^set_layer_rc -layer M5 -resistance (\S+) -capacitance (\S+)$} [read $file] -> resistance capacitance]} {
+  error "cts_top: no M5 values in setRC.tcl"
+}
+close $file
+set clock_wire_factor [expr {sqrt($::env(CLOCK_WIRE_SCALE))}]
+set_wire_rc -clock -resistance [expr {$resistance * $clock_wire_factor}] -capacitance [expr {$capacitance * $clock_wire_factor}]
+puts [format "cts_top: clock wires estimated at %.4g kohm and %.4g fF per um" [expr {$resistance * $clock_wire_factor}] [expr {$capacitance * $clock_wire_factor}]]
 read_constraints $::env(SDC)
 
 # Build the clk_core trunk, the tile and spine trees and the taps
@@ -61,5 +73,8 @@ report_clock_latency -clock clk_core -digits 1 > $::env(RESULTS)/cts_latency.txt
 
 # Repair timing, legalize and check the SLVT share
 finish_clock_stage $::env(SETUP_MARGIN) $::env(HOLD_MARGIN)
+
+# Give the builder's clock rules M7's own spacing
+relax_clock_rules_m7
 
 write_db $::env(OUTPUT)

@@ -258,8 +258,8 @@ for x in track_xs[::keep_out_period_tracks]:
 print(f"{len(track_xs[::keep_out_period_tracks])} of {len(track_xs)} "
       f"{keep_out_layer_name} tracks kept out")
 
-# Route the top on M2 to M7, clocks on M4 to M6
-tcl("set_routing_layers -signal M2-M7 -clock M4-M6")
+# Route the top on M2 to M7, clocks on M4 to M7
+tcl("set_routing_layers -signal M2-M7 -clock M4-M7")
 
 # Place the ports beside the spine
 pin_layer = db_tech.findLayer(pin_layer_name)

@@ -1,6 +1,7 @@
 # Report the top's clock tree on placement parasitics
 
 # Usage: INPUT=tree.odb CORNER=ss|ff|tt REPORT=file openroad report_clock_tree.tcl, with the top's library settings.
+# A stage that has the top loaded sets ::clock_report_in_stage, CORNER and REPORT, and sources it on its own parasitics.
 # One corner a session, as sign-off times them. The report gives the insertion delay to the tiles and the spine's
 # registers, the flat spread, the clock-pin slew and the port registers' distance from the mean arrival.
 
@@ -8,19 +9,21 @@ set corner $::env(CORNER)
 set kit_libs [dict get {ss LIB_SS ff LIB_FF tt LIB_TT} $corner]
 set tile_lib [dict get {ss TILE_LIB_SS ff TILE_LIB_FF tt TILE_LIB_TT} $corner]
 
-# Read the corner's views and the tree
-suppress_message STA 1212
-define_corners $corner
-foreach file $::env($kit_libs) {
-  read_liberty -corner $corner $file
+# Read the corner's views and the tree, unless a stage has them loaded with its own parasitics
+if {![info exists ::clock_report_in_stage]} {
+  suppress_message STA 1212
+  define_corners $corner
+  foreach file $::env($kit_libs) {
+    read_liberty -corner $corner $file
+  }
+  read_liberty -corner $corner $::env($tile_lib)
+  read_db $::env(INPUT)
+  source flow/setup.tcl
+  set ::clock_tree_built 1
+  read_constraints $::env(SDC)
+  estimate_parasitics -placement
 }
-read_liberty -corner $corner $::env($tile_lib)
-read_db $::env(INPUT)
-source flow/setup.tcl
 source flow/top/balance_clock.tcl
-set ::clock_tree_built 1
-read_constraints $::env(SDC)
-estimate_parasitics -placement
 sta::worst_slack_cmd max
 
 set report [open $::env(REPORT) w]
@@ -28,7 +31,7 @@ proc line {text} {
   puts $text
   puts $::report $text
 }
-line "corner $corner, $::env(INPUT)"
+line "corner $corner, [expr {[info exists ::clock_report_in_stage] ? "stage parasitics" : $::env(INPUT)}]"
 
 # Read the tile's insertion delay from the corner's view
 set insertion [::balance::tile_insertion $::env($tile_lib)]
