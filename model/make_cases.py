@@ -35,6 +35,10 @@ OP_DRAIN_CHECK = 0x12
 OP_AXI_JITTER = 0x13
 OP_COMMIT_RACE = 0x14
 OP_CLEAR_RACE = 0x15
+OP_TAKEN = 0x16
+OP_COMMIT_HOLD = 0x17
+OP_STATUS_POLL = 0x18
+OP_IDLE_COMMIT = 0x19
 
 RESET_CORE = 1
 RESET_CFG = 2
@@ -46,6 +50,11 @@ DRAIN_HOLD = 2
 
 EXPECT_EXACT = 0
 EXPECT_EITHER = 1
+EXPECT_CONTRAST = 2
+
+# Word flags: the word opens a bin, and it does so while another bin is open
+WORD_OPENS = 1
+WORD_CLOSES_OPEN = 2
 
 FIGURE_NONE = 0
 FIGURE_WORKLOAD = 1
@@ -64,6 +73,8 @@ class Case:
         self.ops = []
         self.bins = []
         self.alternate = None
+        self.contrast = None
+        self.words = 0
         self.notes = []
         self.settled = True
         self.rendered = []
@@ -80,12 +91,19 @@ class Case:
     # Candidate stream
     def word(self, candidate):
         word = candidate.encode() if isinstance(candidate, gm.Candidate) else candidate
+        flags = self.word_flags(word)
         tag = self.expect_slots() if self.model.opens(word) else None
         _, closed = self.model.push(word, tag)
         self.settled = False
+        self.words += 1
         for rendered in closed:
             self.fill(rendered)
-        self.op(OP_WORD, a=len(closed), w=word)
+        self.op(OP_WORD, a=len(closed), b=flags, w=word)
+
+    def word_flags(self, word):
+        if not self.model.opens(word):
+            return 0
+        return WORD_OPENS | (WORD_CLOSES_OPEN if self.model.framer.open_bin is not None else 0)
 
     def expect_slots(self):
         """Reserves beat slots for the bin about to open and queues its expectation."""
@@ -93,12 +111,16 @@ class Case:
         self.bins.append(None)
         slot_b = slot_a
         mode = EXPECT_EXACT
+        other = None
         if self.alternate is not None:
+            mode, other = EXPECT_EITHER, self.alternate
+        elif self.contrast is not None:
+            mode, other = EXPECT_CONTRAST, self.contrast
+        if other is not None:
             slot_b = len(self.bins)
             self.bins.append(None)
-            mode = EXPECT_EITHER
         self.op(OP_EXPECT, a=slot_a, b=slot_b, c=mode)
-        return (slot_a, slot_b, mode, self.alternate, len(self.ops) - 1)
+        return (slot_a, slot_b, mode, other, len(self.ops) - 1)
 
     def fill(self, rendered):
         slot_a, slot_b, mode, alternate, expect_index = rendered.bin.tag
@@ -106,11 +128,13 @@ class Case:
         self.bins[slot_a] = gm.drain_beats(rendered)
         passes_a = rendered.pass_count
         passes_b = passes_a
-        if mode == EXPECT_EITHER:
+        if mode in (EXPECT_EITHER, EXPECT_CONTRAST):
             other = replace(rendered.bin, settings=alternate)
             other_rendered = gm.render_bin(other)
             self.bins[slot_b] = gm.drain_beats(other_rendered)
             passes_b = other_rendered.pass_count
+        if mode == EXPECT_CONTRAST:
+            assert self.bins[slot_b] != self.bins[slot_a], f"{self.name}: a bin renders alike on both sides of a commit"
         code, a, b, c, _ = self.ops[expect_index]
         self.ops[expect_index] = (code, a, b, c, passes_a | (passes_b << 32))
 
@@ -186,12 +210,14 @@ class Case:
         """A word closing the open bin with a framing error, offset core cycles after a clear of bin_error starts."""
         word = candidate.encode()
         assert self.model.framer.open_bin is not None and self.model.opens(word), "the word must close an open bin"
+        flags = self.word_flags(word)
         tag = self.expect_slots() if self.model.opens(word) else None
         _, closed = self.model.push(word, tag)
         self.settled = False
+        self.words += 1
         for rendered in closed:
             self.fill(rendered)
-        self.op(OP_CLEAR_RACE, a=len(closed), b=offset, w=word)
+        self.op(OP_CLEAR_RACE, a=len(closed), b=offset, c=flags, w=word)
 
     # Control
     def sync(self):
@@ -238,6 +264,32 @@ class Case:
         decode_error = int(resp == gm.RESP_SLVERR)
         self.op(OP_SWEEP, a=which, b=addr, c=new,
                 w=old | (reset_value << 32) | (int(read) << 64) | (decode_error << 65))
+
+    def taken(self, least, most=0):
+        """Words of this case that the port must have taken by now, at least and at most (0 for no limit)."""
+        self.op(OP_TAKEN, a=least, b=most)
+
+    def commit_hold(self, number, last_word, addr):
+        """Writes of a setting, answered SLVERR until bin number has issued its last drain read.
+
+        last_word counts the case's words up to the last of that bin, which must all be taken by then.
+        The write carries the shadow's own value, so the one answered OKAY once the commit is done
+        changes nothing.
+        """
+        value, _ = self.model.read(addr)
+        self.model.registers.commit_pending = False
+        self.op(OP_COMMIT_HOLD, a=number, b=addr, c=last_word, w=value)
+
+    def status_poll(self, number, from_beat, after):
+        """STATUS read back to back from one beat of bin number until some cycles after its last beat."""
+        self.op(OP_STATUS_POLL, a=number, b=from_beat, c=after)
+
+    def idle_commit(self):
+        """COMMIT.go to an idle block, with the run of cand_ready low measured around it."""
+        assert self.model.framer.open_bin is None
+        assert self.model.write(gm.ADDR_COMMIT, 1) == gm.RESP_OKAY
+        self.model.registers.apply_commit()
+        self.op(OP_IDLE_COMMIT)
 
     def expect_count(self):
         return sum(1 for op in self.ops if op[0] == OP_EXPECT)
@@ -1113,6 +1165,135 @@ def case_commit(folder):
     case.save(folder)
 
 
+def commit_settings():
+    """Portrait settings at OPACITY 0xFF and 0x60.
+
+    The cat-eye disc is left out, since far from the image centre it would clip most sprites to nothing.
+    """
+    base = replace(portrait_settings(), cat_eye_gain=0)
+    return {0xFF: replace(base, opacity=0xFF), 0x60: replace(base, opacity=0x60)}
+
+
+def inside_candidate(rng, settings):
+    """A portrait highlight centred inside the bin, so that its sprite covers pixels."""
+    return replace(portrait_candidate(rng, settings), pos_x=rng.randrange(8, 120), pos_y=rng.randrange(8, 56))
+
+
+def case_commit_backlog(folder):
+    rng = random.Random(1013)
+    case = Case("commit_backlog")
+    case.note("commit_backlog")
+    settings = commit_settings()
+    case.configure(settings[0xFF])
+
+    # Seven closed bins and an open one behind a held drain, then COMMIT
+    case.note("backlog")
+    case.write(gm.ADDR_OPACITY, 0x60)
+    case.drain_mode(DRAIN_HOLD)
+    case.contrast = settings[0x60]
+    for index in range(7):
+        case.bin_words(index, 60, [inside_candidate(rng, settings[0xFF]) for _ in range(4)])
+    case.bin_words(8, 61, [inside_candidate(rng, settings[0xFF]) for _ in range(6)])
+    holding = case.expect_count() - 1
+    last_word = case.words
+    case.delay(1400)
+    case.taken(29, 33)
+    case.commit(wait=False)
+    case.read_expect(gm.ADDR_STATUS, gm.STATUS_COMMIT_PENDING, mask=gm.STATUS_COMMIT_PENDING)
+    case.contrast = settings[0xFF]
+    case.bin_words(9, 61, [inside_candidate(rng, settings[0x60]) for _ in range(4)])
+    case.drain_mode(DRAIN_READY)
+    case.commit_hold(holding, last_word, gm.ADDR_OPACITY)
+    case.drained()
+
+    # Backlogs of 26 to 31 words that fill the block, ending at different points of the framing
+    # Each round gives the closed bins, then the words of a bin left open that the port takes before the commit
+    # and those that it holds back. A closed bin of two words last waits in the intake.
+    rounds = [
+        ([2, 3, 3, 3, 3, 3, 3, 3, 3], 0, 0),
+        ([3, 3, 3, 3, 3, 3, 3, 3, 2], 1, 5),
+        ([2, 4, 4, 4, 4, 4, 4, 2], 0, 0),
+        ([4, 4, 4, 4, 4, 3, 3], 3, 2),
+        ([4, 4, 4, 4, 4, 4, 4, 2], 0, 0),
+        ([5, 5, 5, 5, 5, 3], 3, 4),
+    ]
+    current = 0x60
+    for round_, (sizes, open_words, held_words) in enumerate(rounds):
+        following = 0xFF if current == 0x60 else 0x60
+        backlog = sum(sizes) + open_words
+        case.note(f"round {round_}")
+        case.write(gm.ADDR_OPACITY, following)
+        case.drain_mode(DRAIN_HOLD)
+        case.contrast = settings[following]
+        start = case.words
+        for index, size in enumerate(sizes):
+            case.bin_words(index, 70 + round_, [inside_candidate(rng, settings[current]) for _ in range(size)])
+        if open_words:
+            candidates = [inside_candidate(rng, settings[current]) for _ in range(open_words + held_words)]
+            case.bin_words(16, 70 + round_, candidates)
+        holding = case.expect_count() - 1
+        last_word = case.words
+        case.delay(1400)
+        case.taken(start + backlog, start + backlog + held_words - 1 if open_words else 0)
+        case.commit(wait=False)
+        case.contrast = settings[current]
+        case.bin_words(17, 70 + round_, [inside_candidate(rng, settings[following]) for _ in range(3)])
+        case.drain_mode(DRAIN_READY)
+        case.commit_hold(holding, last_word, gm.ADDR_OPACITY)
+        case.drained()
+        print(f"  round {round_}: backlog of {backlog} words, bins {sizes}, "
+              f"{open_words} words of an open bin taken and {held_words} held")
+        current = following
+    case.contrast = None
+    case.read(gm.ADDR_STATUS)
+    case.perf()
+    case.save(folder)
+
+
+def case_commit_idle(folder):
+    rng = random.Random(1014)
+    case = Case("commit_idle")
+    case.note("commit_idle")
+    settings = commit_settings()
+    case.configure(settings[0xFF])
+
+    # Commit between the words of an open bin, STATUS read around the last beat of that bin
+    current = 0xFF
+    for round_, from_beat in enumerate([104, 108, 112, 116, 120, 124]):
+        following = 0xFF if current == 0x60 else 0x60
+        case.note(f"round {round_}")
+        case.write(gm.ADDR_OPACITY, following)
+        case.drain_mode(DRAIN_HOLD)
+        case.contrast = settings[following]
+        case.bin_words(round_, 0x50, [inside_candidate(rng, settings[current]) for _ in range(3)])
+        case.bin_words(round_, 0x51, [inside_candidate(rng, settings[current]) for _ in range(2)], close=None)
+        holding = case.expect_count() - 1
+        case.taken(case.words, case.words)
+        case.commit(wait=False)
+        case.bin_words(round_, 0x51, [inside_candidate(rng, settings[current])])
+        case.contrast = settings[current]
+        case.bin_words(round_, 0x52, [inside_candidate(rng, settings[following]) for _ in range(3)])
+        case.read_expect(gm.ADDR_STATUS, gm.STATUS_COMMIT_PENDING, mask=gm.STATUS_COMMIT_PENDING)
+        case.delay(200)
+        case.drain_mode(DRAIN_READY)
+        case.status_poll(holding, from_beat, 40)
+        case.wait_pending()
+        case.drained()
+        current = following
+
+    # Commit to an idle block
+    case.note("idle commit")
+    case.contrast = None
+    case.read(gm.ADDR_STATUS)
+    case.write(gm.ADDR_OPACITY, 0xFF if current == 0x60 else 0x60)
+    case.idle_commit()
+    case.bin_words(7, 0x50, [inside_candidate(rng, case.model.registers.live) for _ in range(3)])
+    case.drained()
+    case.read(gm.ADDR_STATUS)
+    case.perf()
+    case.save(folder)
+
+
 def stream_segment(case, rng, settings, bins, row):
     for index in range(bins):
         count = rng.randrange(1, 12)
@@ -1327,6 +1508,8 @@ def main():
     case_framing(folder)
     case_config(folder)
     case_commit(folder)
+    case_commit_backlog(folder)
+    case_commit_idle(folder)
     case_reset_core(folder)
     case_reset_cfg(folder)
     case_reset_sweep(folder)

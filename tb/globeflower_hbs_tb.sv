@@ -17,6 +17,10 @@ module globeflower_hbs_tb;
   localparam int CORE_RESET_SEEN_CFG = 4;
   localparam int BIN_GAP_BOUND = 24;
 
+  // Drain credits and profile writes of a commit, from the specification
+  localparam int DRAIN_CREDITS = 12;
+  localparam int PROFILE_WRITES = 16;
+
   // Script operations, as written by model/make_cases.py
   localparam logic [7:0] OP_END = 8'h00;
   localparam logic [7:0] OP_WORD = 8'h01;
@@ -40,6 +44,19 @@ module globeflower_hbs_tb;
   localparam logic [7:0] OP_AXI_JITTER = 8'h13;
   localparam logic [7:0] OP_COMMIT_RACE = 8'h14;
   localparam logic [7:0] OP_CLEAR_RACE = 8'h15;
+  localparam logic [7:0] OP_TAKEN = 8'h16;
+  localparam logic [7:0] OP_COMMIT_HOLD = 8'h17;
+  localparam logic [7:0] OP_STATUS_POLL = 8'h18;
+  localparam logic [7:0] OP_IDLE_COMMIT = 8'h19;
+
+  // Expectation modes
+  localparam int EXPECT_EXACT = 0;
+  localparam int EXPECT_EITHER = 1;
+  localparam int EXPECT_CONTRAST = 2;
+
+  // Flags of a candidate word
+  localparam int WORD_OPENS = 0;
+  localparam int WORD_CLOSES_OPEN = 1;
 
   localparam logic [11:0] ADDR_STATUS = 12'h004;
   localparam logic [11:0] ADDR_COMMIT = 12'h008;
@@ -157,9 +174,11 @@ module globeflower_hbs_tb;
   // Candidate stream driver
   logic [95:0] stream_words[$];
   int stream_closes[$];
+  logic [1:0] stream_flags[$];
   longint close_times[$];
   int gap_percent = 0;
   longint words_accepted = 0;
+  longint case_first_word = 0;
   realtime last_word_time = 0;
   realtime last_offer_time = 0;
 
@@ -224,6 +243,29 @@ module globeflower_hbs_tb;
   int clear_race_set = 0;
   int clear_race_cleared = 0;
 
+  // Occupancy from the ports: bins opened by words taken, and bins whose last beat has left
+  longint bins_opened = 0;
+  longint bins_drained = 0;
+  longint free_cycles = 0;
+  longint done_cycles[int];
+  int sb_bin_x = 0;
+  int sb_bin_y = 0;
+  int idle_reads = 0;
+  int idle_reads_busy = 0;
+
+  // Commit boundary seen from the ports
+  longint commit_answer_cycle = -1;
+  longint fresh_open_cycle = -1;
+  longint fresh_open_word = -1;
+  longint accept_cycle = 0;
+  longint accept_free_cycles = 0;
+
+  // Runs of cand_ready low
+  int ready_low_run = 0;
+  int ready_low_last = 0;
+  int ready_low_runs = 0;
+  longint ready_low_start = -1;
+
   // Report an error, stopping after a few
   function automatic void fail(string message);
     errors++;
@@ -271,6 +313,7 @@ module globeflower_hbs_tb;
 
   always @(posedge clk_core) begin
     bit holding;
+    logic [1:0] flags;
     core_cycle++;
 
     // Judge no output until the first core reset has been applied and released
@@ -302,20 +345,35 @@ module globeflower_hbs_tb;
         fail("candidate taken with no word offered");
       end else begin
         void'(stream_words.pop_front());
+        flags = stream_flags.pop_front();
         repeat (stream_closes.pop_front()) close_times.push_back(core_cycle);
         words_accepted++;
         last_word_time = $realtime;
+        if (flags[WORD_OPENS]) bins_opened++;
+
+        // Note the first word after a COMMIT response that opens a bin with none open at the port
+        if (flags[WORD_OPENS] && !flags[WORD_CLOSES_OPEN] && commit_answer_cycle >= 0 && fresh_open_cycle < 0) begin
+          fresh_open_cycle = core_cycle;
+          fresh_open_word = words_accepted - case_first_word;
+        end
       end
     end
 
     // Drain beat
-    if (core_judged && drain_valid && drain_ready && core_low_edges < 2)
+    if (core_judged && drain_valid && drain_ready && core_low_edges < 2) begin
       check_beat();
+      if (drain_last) bins_drained++;
+    end
 
     // Flush everything in flight once the core is in reset
     if (!rst_core_n && core_low_edges == 1) begin
       stream_words.delete();
       stream_closes.delete();
+      stream_flags.delete();
+      bins_opened = 0;
+      bins_drained = 0;
+      commit_answer_cycle = -1;
+      fresh_open_cycle = -1;
       close_times.delete();
       expected.delete();
       sb_beat = 0;
@@ -346,6 +404,21 @@ module globeflower_hbs_tb;
       default: drain_ready <= 1'b0;
     endcase
 
+    // Count the cycles after which no word taken waits in the block
+    if (bins_opened == bins_drained) free_cycles++;
+
+    // Measure runs of cand_ready low
+    if (core_judged && rst_core_n && core_low_edges == 0) begin
+      if (!cand_ready) begin
+        if (ready_low_run == 0) ready_low_start = core_cycle;
+        ready_low_run++;
+      end else if (ready_low_run > 0) begin
+        ready_low_last = ready_low_run;
+        ready_low_runs++;
+        ready_low_run = 0;
+      end
+    end
+
     if (!rst_core_n) core_low_edges++;
     else core_low_edges = 0;
   end
@@ -373,6 +446,8 @@ module globeflower_hbs_tb;
 
     // Rate and latency
     if (sb_beat == 0) begin
+      sb_bin_x = int'(drain_data[63:56]);
+      sb_bin_y = int'(drain_data[127:120]);
       if (close_times.size() > 0) bin_close_cycle = close_times.pop_front();
       latency = core_cycle - bin_close_cycle;
       if (drain_check && head.passes_a == 0 && previous_done_cycle < bin_close_cycle) begin
@@ -398,10 +473,20 @@ module globeflower_hbs_tb;
 
     // End of the bin
     if (sb_beat == BEATS_PER_BIN) begin
-      if (head.mode == 0) begin
+      if (head.mode == EXPECT_EXACT) begin
         sb_switched = 1'b0;
         sb_passes += head.passes_a;
         sb_passes_high += head.passes_a;
+      end else if (head.mode == EXPECT_CONTRAST) begin
+        sb_switched = 1'b0;
+        sb_passes += head.passes_a;
+        sb_passes_high += head.passes_a;
+        if (!sb_match_a && sb_match_b)
+          fail($sformatf("bin %0d (bin_x %0d, bin_y %0d) drained with the settings of the other side of the commit",
+                         head.number, sb_bin_x, sb_bin_y));
+        else if (!sb_match_a)
+          fail($sformatf("bin %0d (bin_x %0d, bin_y %0d) differs from the model on both sides of the commit",
+                         head.number, sb_bin_x, sb_bin_y));
       end else begin
         sb_either_seen = 1'b1;
         if (!sb_match_a && !sb_match_b)
@@ -422,6 +507,7 @@ module globeflower_hbs_tb;
       end
       previous_bin_empty = head.passes_a == 0;
       previous_done_cycle = core_cycle;
+      done_cycles[head.number] = core_cycle;
       void'(expected.pop_front());
       sb_done = head.number + 1;
       sb_beat = 0;
@@ -595,6 +681,10 @@ module globeflower_hbs_tb;
     write_outstanding = 1'b0;
     axi_bready = 1'b0;
     note_latency(cycles);
+    if (addr == ADDR_COMMIT && resp == RESP_OKAY && strobe[0] && data[0]) begin
+      commit_answer_cycle = core_cycle;
+      fresh_open_cycle = -1;
+    end
   endtask
 
   // AXI4-Lite read
@@ -619,6 +709,8 @@ module globeflower_hbs_tb;
       end
       if (seen_arready) begin
         accept_time = $realtime;
+        accept_cycle = core_cycle;
+        accept_free_cycles = free_cycles;
         break;
       end
       if (cycles > bound) begin
@@ -652,7 +744,33 @@ module globeflower_hbs_tb;
     read_outstanding = 1'b0;
     axi_rready = 1'b0;
     note_latency(cycles);
+    if (addr == ADDR_STATUS && resp == RESP_OKAY) note_status(data);
   endtask
+
+  // Judge a STATUS value against the ports
+  // The core samples STATUS somewhere between the read's acceptance and its response, so a read is held only
+  // to what was true in every cycle between them. That window also covers the register's one-cycle lag.
+  function automatic void note_status(logic [31:0] status);
+    idle_reads++;
+    if (free_cycles == accept_free_cycles) begin
+      idle_reads_busy++;
+      if (status[2])
+        fail($sformatf("STATUS.idle read 1, but taken words waited in every cycle from %0d to %0d (bins opened %0d, drained %0d)",
+                       accept_cycle, core_cycle, bins_opened, bins_drained));
+    end
+
+    // No bin may open at the port between the COMMIT response and a read that still shows the commit pending
+    // The one word that the registered cand_ready still lets through after the latch moves before any response.
+    if (commit_answer_cycle >= 0) begin
+      if (status[0] && fresh_open_cycle >= 0 && fresh_open_cycle <= accept_cycle) begin
+        fail($sformatf("word %0d opened a bin in cycle %0d, after COMMIT was answered in %0d and before STATUS in %0d showed it pending",
+                       fresh_open_word, fresh_open_cycle, commit_answer_cycle, accept_cycle));
+        commit_answer_cycle = -1;
+      end
+      if (!status[0]) commit_answer_cycle = -1;
+      if (commit_answer_cycle < 0) fresh_open_cycle = -1;
+    end
+  endfunction
 
   // Drop every request, as the master's own reset does
   task automatic axi_abort();
@@ -807,7 +925,7 @@ module globeflower_hbs_tb;
 
   // Framing error against a write that clears STATUS.bin_error
   // The word is queued offset core cycles after the write starts, or before it when offset is negative.
-  task automatic clear_race(input int offset, input logic [95:0] word, input int closes);
+  task automatic clear_race(input int offset, input logic [95:0] word, input int closes, input logic [1:0] flags);
     longint accepted;
     realtime offer_time;
     realtime response_time;
@@ -830,6 +948,7 @@ module globeflower_hbs_tb;
         accepted = words_accepted;
         stream_words.push_back(word);
         stream_closes.push_back(closes);
+        stream_flags.push_back(flags);
         while (words_accepted == accepted) @(posedge clk_core);
         offer_time = last_offer_time;
       end
@@ -886,6 +1005,145 @@ module globeflower_hbs_tb;
         break;
       end
     end
+  endtask
+
+  // Words taken at the port in this case, against the least and most that the case needs
+  task automatic taken_check(input longint least, input longint most);
+    longint start;
+    longint taken;
+    start = core_cycle;
+    while (words_accepted - case_first_word < least && core_cycle - start < DRAIN_BOUND_CORE) @(posedge clk_core);
+    taken = words_accepted - case_first_word;
+    $display("[%0t] %0d words taken at the port, %0d offered and waiting, cand_ready %0d", $time, taken,
+             stream_words.size(), cand_ready);
+    if (taken < least)
+      fail($sformatf("the port took %0d words, the case needs its first %0d taken", taken, least));
+    if (most > 0 && taken > most)
+      fail($sformatf("the port took %0d words, the case needs at most %0d so that the rest wait behind a full block",
+                     taken, most));
+  endtask
+
+  // Settings writes and STATUS reads behind a commit, which the bin taken last before it must hold
+  // The last drain read of a bin waits for the credit of the beat DRAIN_CREDITS ahead of it, so until that beat has
+  // left the port, the bin cannot have issued its last read.
+  task automatic commit_hold(input int number, input logic [11:0] addr, input logic [31:0] data,
+                             input longint last_word);
+    logic [1:0] resp;
+    bit answered;
+    logic [31:0] status;
+    longint start;
+    longint taken;
+    int refused;
+    int beats_out;
+    string evidence;
+    start = core_cycle;
+    refused = 0;
+    evidence = "";
+    while (evidence == "") begin
+      axi_write(addr, data, 4'hF, AXI_BOUND_CFG, resp, answered);
+      if (!answered) begin
+        fail($sformatf("write to %03h behind COMMIT was not answered", addr));
+        return;
+      end
+      if (resp == RESP_OKAY) begin
+        evidence = "a settings write answered OKAY";
+      end else if (resp == RESP_SLVERR) begin
+        refused++;
+        read_value(ADDR_STATUS, status);
+        if (!status[0]) evidence = "STATUS with commit_pending clear";
+      end else begin
+        fail($sformatf("write to %03h behind COMMIT answered %0d", addr, resp));
+      end
+      if (evidence == "" && core_cycle - start > PENDING_BOUND_CORE) begin
+        fail($sformatf("STATUS.commit_pending still set after %0d cycles", PENDING_BOUND_CORE));
+        return;
+      end
+    end
+
+    // Hold the end of the commit to the words and the drain of the bin
+    taken = words_accepted - case_first_word;
+    if (sb_done > number) beats_out = BEATS_PER_BIN;
+    else if (expected.size() > 0 && expected[0].number == number) beats_out = sb_beat;
+    else beats_out = 0;
+    $display("[%0t] commit seen ended %0d cycles into the polling, by %s, after %0d writes to %03h answered SLVERR",
+             $time, core_cycle - start, evidence, refused, addr);
+    $display("[%0t] bin %0d holding the commit: %0d of 128 beats out, %0d words taken (its last is word %0d)", $time,
+             number, beats_out, taken, last_word);
+    if (taken < last_word)
+      fail($sformatf("commit ended, seen by %s in cycle %0d, with %0d words taken, before word %0d ending bin %0d",
+                     evidence, core_cycle, taken, last_word, number));
+    if (beats_out < BEATS_PER_BIN - DRAIN_CREDITS)
+      fail($sformatf("commit ended, seen by %s in cycle %0d, before bin %0d issued its last drain read (%0d beats out, %0d needed)",
+                     evidence, core_cycle, number, beats_out, BEATS_PER_BIN - DRAIN_CREDITS));
+  endtask
+
+  // STATUS read back to back from one beat of a bin until some cycles after its last beat
+  task automatic status_poll(input int number, input int from_beat, input int after);
+    logic [31:0] status;
+    longint start;
+    longint accepted[$];
+    logic [2:0] values[$];
+    bit judged[$];
+    longint offset;
+    string side;
+    string waiting;
+    start = core_cycle;
+    while (!(sb_done > number || (expected.size() > 0 && expected[0].number == number && sb_beat >= from_beat))
+           && core_cycle - start < DRAIN_BOUND_CORE)
+      @(posedge clk_core);
+    if (core_cycle - start >= DRAIN_BOUND_CORE) begin
+      fail($sformatf("beat %0d of bin %0d never came", from_beat, number));
+      return;
+    end
+    forever begin
+      read_value(ADDR_STATUS, status);
+      accepted.push_back(accept_cycle);
+      values.push_back(status[2:0]);
+      judged.push_back(free_cycles == accept_free_cycles);
+      if (done_cycles.exists(number) && core_cycle > done_cycles[number] + after) break;
+      if (core_cycle - start > DRAIN_BOUND_CORE) begin
+        fail($sformatf("bin %0d never drained", number));
+        return;
+      end
+    end
+
+    // Report each read against the last beat of the bin
+    foreach (accepted[i]) begin
+      offset = accepted[i] - done_cycles[number];
+      side = offset < 0 ? "before" : "after";
+      waiting = judged[i] ? ", taken words waiting throughout" : "";
+      $display("[%0t] STATUS accepted %0d cycles %s the last beat of bin %0d: idle %0d, commit_pending %0d%s", $time,
+               offset < 0 ? -offset : offset, side, number, values[i][2], values[i][0], waiting);
+    end
+  endtask
+
+  // COMMIT to an idle block, measuring the run of cand_ready low around it
+  task automatic idle_commit();
+    int runs_before;
+    longint answered_cycle;
+    longint start;
+    if (bins_opened != bins_drained || stream_words.size() > 0)
+      fail($sformatf("idle commit with %0d bins in the block and %0d words offered", bins_opened - bins_drained,
+                     stream_words.size()));
+
+    // Commit, then wait for the intake to reopen
+    runs_before = ready_low_runs;
+    write_checked(ADDR_COMMIT, 32'h1, 4'hF, RESP_OKAY, AXI_BOUND_CFG);
+    answered_cycle = core_cycle;
+    wait_pending_clear(PENDING_BOUND_CORE);
+    start = core_cycle;
+    while (ready_low_runs == runs_before && core_cycle - start < 4 * PROFILE_WRITES) @(posedge clk_core);
+    if (ready_low_runs != runs_before + 1) begin
+      fail($sformatf("cand_ready fell %0d times around an idle commit, expected once", ready_low_runs - runs_before));
+      return;
+    end
+
+    // Report the run as the length of the commit, since cand_ready follows commit_pending one cycle late at both ends
+    $display("[%0t] idle commit: cand_ready low for %0d cycles from cycle %0d, COMMIT answered %0d cycles after it fell",
+             $time, ready_low_last, ready_low_start, answered_cycle - ready_low_start);
+    if (ready_low_last < PROFILE_WRITES)
+      fail($sformatf("intake reopened %0d cycles after an idle commit, before the %0d profile writes", ready_low_last,
+                     PROFILE_WRITES));
   endtask
 
   // Reset pins, held for at least the given cycles of both clocks, falling lag_ns after a core edge
@@ -1131,6 +1389,7 @@ module globeflower_hbs_tb;
         OP_WORD: begin
           stream_words.push_back(w);
           stream_closes.push_back(int'(a));
+          stream_flags.push_back(b[1:0]);
         end
         OP_EXPECT: begin
           entry.number = expect_issued;
@@ -1174,7 +1433,11 @@ module globeflower_hbs_tb;
         end
         OP_RACE: race(a[11:0], b, c, w[63:32], int'(w[15:8]), int'(w[23:16]), w[1:0], w[5:4]);
         OP_COMMIT_RACE: commit_race(a[11:0], b, c, w[31:0], int'(w[39:32]));
-        OP_CLEAR_RACE: clear_race(int'(signed'(b)), w, int'(a));
+        OP_CLEAR_RACE: clear_race(int'(signed'(b)), w, int'(a), c[1:0]);
+        OP_TAKEN: taken_check(longint'(a), longint'(b));
+        OP_COMMIT_HOLD: commit_hold(int'(a), b[11:0], w[31:0], longint'(c));
+        OP_STATUS_POLL: status_poll(int'(a), int'(b), int'(c));
+        OP_IDLE_COMMIT: idle_commit();
         OP_WAIT_BEAT: begin
           start = core_cycle;
           while (!(sb_done > int'(b) || (expected.size() > 0 && expected[0].number == int'(b) && sb_beat > int'(a)))
@@ -1212,33 +1475,60 @@ module globeflower_hbs_tb;
 
   // Main sequence
   initial begin
+    string names[$];
+    string part;
     $timeformat(-9, 1, " ns", 12);
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
     void'($urandom(seed));
-    case_name = test_name == "random" ? $sformatf("random_%0d", seed) : test_name;
-    $display("[%0t] test %s, case %s, seed %0d", $time, test_name, case_name, seed);
-    $readmemh({"tests/cases/", case_name, "_script.hex"}, script);
-    $readmemh({"tests/cases/", case_name, "_beats.hex"}, beats);
 
-    // Refuse a run whose case was not found, since an empty script would pass
-    if (script[0][199:192] !== OP_NOTE) begin
-      $display("[%0t] no script for test %s in tests/cases", $time, test_name);
-      $display("BENCH FAIL");
-      $finish;
+    // Split a list of cases, which run one after another from a power-on reset each
+    part = "";
+    for (int i = 0; i < test_name.len(); i++) begin
+      if (test_name[i] == ",") begin
+        names.push_back(part);
+        part = "";
+      end else begin
+        part = {part, string'(test_name[i])};
+      end
     end
+    names.push_back(part);
     wait (clocks_ready);
 
-    // Power-on reset at the minimum length
-    drive_reset(RESET_CORE | RESET_CFG, MIN_RESET_CORE, MIN_RESET_CFG);
-    $display("[%0t] reset released", $time);
+    foreach (names[n]) begin
+      case_name = names[n] == "random" ? $sformatf("random_%0d", seed) : names[n];
+      $display("[%0t] test %s, case %s, seed %0d", $time, names[n], case_name, seed);
+      script[0] = '0;
+      $readmemh({"tests/cases/", case_name, "_script.hex"}, script);
+      $readmemh({"tests/cases/", case_name, "_beats.hex"}, beats);
 
-    run_script();
-    wait_drained(DRAIN_BOUND_CORE);
-    if (expected.size() != 0) fail($sformatf("%0d bins never drained", expected.size()));
+      // Refuse a run whose case was not found, since an empty script would pass
+      if (script[0][199:192] !== OP_NOTE) begin
+        $display("[%0t] no script for test %s in tests/cases", $time, names[n]);
+        $display("BENCH FAIL");
+        $finish;
+      end
+
+      // Power-on reset at the minimum length
+      drive_reset(RESET_CORE | RESET_CFG, MIN_RESET_CORE, MIN_RESET_CFG);
+      $display("[%0t] reset released", $time);
+      expect_issued = 0;
+      sb_done = 0;
+      done_cycles.delete();
+      case_first_word = words_accepted;
+
+      run_script();
+      wait_drained(DRAIN_BOUND_CORE);
+      if (expected.size() != 0) fail($sformatf("%0d bins never drained", expected.size()));
+      $display("[%0t] case %s done: %0d bins, %0d words", $time, case_name, expect_issued,
+               words_accepted - case_first_word);
+    end
+
     $display("[%0t] %0d bins checked, %0d words sent, %0d AXI accesses taking %0d to %0d cfg cycles",
              $time, bins_checked, words_accepted, axi_accesses, axi_latency_min, axi_latency_max);
     $display("[%0t] %0d core cycles", $time, core_cycle);
+    $display("[%0t] %0d STATUS reads, %0d of them with taken words waiting from acceptance to response", $time,
+             idle_reads, idle_reads_busy);
     if (either_old + either_new > 0)
       $display("[%0t] bins racing a commit: %0d rendered with the old settings, %0d with the new", $time,
                either_old, either_new);

@@ -143,6 +143,34 @@ foreach row [lrange [lsort -real -decreasing -index 2 $rows] 0 39] {
   puts [format "probe: leaf %-70s %5d routed %7.1f placed %7.1f shift %6.1f" {*}$row]
 }
 
+# Compare the placement estimate with scaled clock wires against the global route
+# Each scale multiplies the clock wires' resistance and capacitance by its square root, so their RC delay by the scale.
+# The flow estimates clock wires with M5's values from the platform's setRC.tcl, in kohm and fF per um.
+set resistance 1.93005E-02
+set capacitance 1.71593E-01
+foreach scale {1.0 1.2 1.44 1.7 2.0} {
+  set factor [expr {sqrt($scale)}]
+  set_wire_rc -clock -resistance [expr {$resistance * $factor}] -capacitance [expr {$capacitance * $factor}]
+  estimate_parasitics -placement
+  sta::worst_slack_cmd max
+  lassign [measure_groups] scaled scaled_leaves
+  set sum 0.0
+  set count 0
+  set all {}
+  dict for {leaf times} $routed_leaves {
+    if {![dict exists $scaled_leaves $leaf]} {
+      continue
+    }
+    set difference [expr {[lindex [summary $times] 2] - [lindex [summary [dict get $scaled_leaves $leaf]] 2]}]
+    set sum [expr {$sum + $difference * $difference}]
+    incr count
+    lappend all $difference
+  }
+  set all [lsort -real $all]
+  puts [format "probe: scale %.2f leaves %d rms %.1f ps, routed minus estimate %.1f to %.1f ps, median %.1f" $scale $count \
+    [expr {sqrt($sum / $count)}] [lindex $all 0] [lindex $all end] [lindex $all [expr {$count / 2}]]]
+}
+
 # Report a histogram of both estimates in bins of 10 ps
 foreach label {placed routed} groups [list $placed $routed] {
   set bins {}
