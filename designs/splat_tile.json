@@ -52,12 +52,13 @@
       "+test=drain",
       "+test=framing",
       "+test=config",
-      "+test=commit,commit_backlog,commit_idle",
+      "+test=commit,commit_backlog,commit_idle,commit_rule1",
       "+test=reset_core +seed=3",
       "+test=reset_cfg +seed=4",
       "+test=reset_sweep +seed=5 +verilator+rand+reset+2 +verilator+seed+5",
       "+test=random +seed=1",
-      "+test=random +seed=2"
+      "+test=random +seed=2",
+      "+test=stress"
     ]
   },
   "spec": "doc/specification.rst",

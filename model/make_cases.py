@@ -39,6 +39,9 @@ OP_TAKEN = 0x16
 OP_COMMIT_HOLD = 0x17
 OP_STATUS_POLL = 0x18
 OP_IDLE_COMMIT = 0x19
+OP_ROUND = 0x1A
+OP_CAPACITY = 0x1B
+OP_RULE1 = 0x1C
 
 RESET_CORE = 1
 RESET_CFG = 2
@@ -55,6 +58,11 @@ EXPECT_CONTRAST = 2
 # Word flags: the word opens a bin, and it does so while another bin is open
 WORD_OPENS = 1
 WORD_CLOSES_OPEN = 2
+
+# Intake slot that a rule-1 word behind a commit is meant to land in
+SLOT_ANY = 0
+SLOT_FIRST = 1
+SLOT_SECOND = 2
 
 FIGURE_NONE = 0
 FIGURE_WORKLOAD = 1
@@ -290,6 +298,25 @@ class Case:
         assert self.model.write(gm.ADDR_COMMIT, 1) == gm.RESP_OKAY
         self.model.registers.apply_commit()
         self.op(OP_IDLE_COMMIT)
+
+    def round_mark(self):
+        """Start of a backlog round, from which the bench counts words and cycles."""
+        self.op(OP_ROUND, a=self.words)
+
+    def capacity(self):
+        """Words of the round that the port takes, with the drain held, before it stops: the block's capacity."""
+        self.op(OP_CAPACITY)
+
+    def rule1_hold(self, closed_number, fresh_number, fresh_word, slot, addr):
+        """A rule-1 word behind a commit, then writes of a setting until the commit is seen done.
+
+        fresh_word counts the case's words up to the rule-1 word, which closes bin closed_number and opens
+        fresh_number. The bench raises drain_ready once the word is taken. slot is the intake slot that
+        the round means the word to land in, judged against the capacity of the last probe.
+        """
+        value, _ = self.model.read(addr)
+        self.model.registers.commit_pending = False
+        self.op(OP_RULE1, a=closed_number, b=fresh_number, c=fresh_word, w=value | (addr << 32) | (slot << 48))
 
     def expect_count(self):
         return sum(1 for op in self.ops if op[0] == OP_EXPECT)
@@ -1294,6 +1321,85 @@ def case_commit_idle(folder):
     case.save(folder)
 
 
+# Backlogs of commit_rule1: the closed bins ahead of bin 16, which is open at the port when COMMIT is latched,
+# and rounds of (words of bin 16 before the commit, after it, words of the rule-1 bin, intended slot).
+# The probes find that the block holds 30, 31 and 47 words of these backlogs with the drain held. A rule-1 word
+# with one word fewer ahead of it fills the intake's second slot, and with two or more fewer it lands in the first.
+RULE1_BACKLOGS = [
+    ([4, 4, 4, 4, 4, 4, 4], [(1, 0, 1, SLOT_SECOND)]),
+    ([5, 5, 5, 5, 5, 3], [(1, 1, 3, SLOT_SECOND), (1, 0, 1, SLOT_FIRST)]),
+    ([6, 6, 6, 6], [(2, 0, 3, SLOT_FIRST), (22, 0, 1, SLOT_SECOND)]),
+]
+RULE1_PROBE_WORDS = 40
+
+
+def case_commit_rule1(folder):
+    rng = random.Random(1015)
+    case = Case("commit_rule1")
+    case.note("commit_rule1")
+    settings = commit_settings()
+    case.configure(settings[0xFF])
+    case.gaps(0)
+    case.drain_mode(DRAIN_READY)
+    current = 0xFF
+    number = 0
+    for probe, (sizes, rounds) in enumerate(RULE1_BACKLOGS):
+
+        # Probe the block's capacity for this backlog with a long bin 16
+        case.note(f"probe {probe}")
+        case.contrast = None
+        case.drain_mode(DRAIN_HOLD)
+        case.round_mark()
+        for index, size in enumerate(sizes):
+            case.bin_words(index, 0x60 + probe, [inside_candidate(rng, settings[current]) for _ in range(size)])
+        case.bin_words(16, 0x60 + probe, [inside_candidate(rng, settings[current]) for _ in range(RULE1_PROBE_WORDS)])
+        case.capacity()
+        case.drain_mode(DRAIN_READY)
+        case.drained()
+
+        # Commit with bin 16 open at the port, then a word of bin 17
+        for before, after, fresh, slot in rounds:
+            following = 0xFF if current == 0x60 else 0x60
+            row = 0x70 + number
+            case.note(f"round {number}")
+            case.write(gm.ADDR_OPACITY, following)
+            case.drain_mode(DRAIN_HOLD)
+            case.contrast = settings[following]
+            case.round_mark()
+            for index, size in enumerate(sizes):
+                case.bin_words(index, row, [inside_candidate(rng, settings[current]) for _ in range(size)])
+            case.bin_words(16, row, [inside_candidate(rng, settings[current]) for _ in range(before)], close=None)
+            closed_number = case.expect_count() - 1
+            case.delay(800)
+            case.taken(case.words, case.words)
+            case.commit(wait=False)
+            case.bin_words(16, row, [inside_candidate(rng, settings[current]) for _ in range(after)], close=None)
+            case.contrast = settings[current]
+            fresh_word = case.words + 1
+            open_bin = case.model.framer.open_bin
+            assert open_bin is not None and (open_bin.bin_x, open_bin.bin_y) == (16, row)
+            case.bin_words(17, row, [inside_candidate(rng, settings[following]) for _ in range(fresh)])
+            fresh_number = case.expect_count() - 1
+
+            # Give a single-word rule-1 bin a following bin, so that the port always has a word to refuse
+            if fresh == 1:
+                case.bin_words(18, row, [inside_candidate(rng, settings[following]) for _ in range(2)])
+            case.rule1_hold(closed_number, fresh_number, fresh_word, slot, gm.ADDR_OPACITY)
+            case.drained()
+
+            # Check bin_error, then clear it
+            case.read(gm.ADDR_STATUS)
+            case.write(gm.ADDR_STATUS, gm.STATUS_BIN_ERROR)
+            print(f"  round {number}: bins {sizes}, bin 16 with {before} words before the commit and {after} after, "
+                  f"a rule-1 bin of {fresh} words meant for the {'second' if slot == SLOT_SECOND else 'first'} slot")
+            current = following
+            number += 1
+    case.contrast = None
+    case.read(gm.ADDR_STATUS)
+    case.perf()
+    case.save(folder)
+
+
 def stream_segment(case, rng, settings, bins, row):
     for index in range(bins):
         count = rng.randrange(1, 12)
@@ -1510,6 +1616,7 @@ def main():
     case_commit(folder)
     case_commit_backlog(folder)
     case_commit_idle(folder)
+    case_commit_rule1(folder)
     case_reset_core(folder)
     case_reset_cfg(folder)
     case_reset_sweep(folder)

@@ -16,6 +16,8 @@ module globeflower_hbs_tb;
   localparam int IDLE_POLLS = 64;
   localparam int CORE_RESET_SEEN_CFG = 4;
   localparam int BIN_GAP_BOUND = 24;
+  localparam int PROBE_QUIET_CORE = 500;
+  localparam int RULE1_BOUND_CORE = 400;
 
   // Drain credits and profile writes of a commit, from the specification
   localparam int DRAIN_CREDITS = 12;
@@ -48,11 +50,19 @@ module globeflower_hbs_tb;
   localparam logic [7:0] OP_COMMIT_HOLD = 8'h17;
   localparam logic [7:0] OP_STATUS_POLL = 8'h18;
   localparam logic [7:0] OP_IDLE_COMMIT = 8'h19;
+  localparam logic [7:0] OP_ROUND = 8'h1A;
+  localparam logic [7:0] OP_CAPACITY = 8'h1B;
+  localparam logic [7:0] OP_RULE1 = 8'h1C;
 
   // Expectation modes
   localparam int EXPECT_EXACT = 0;
   localparam int EXPECT_EITHER = 1;
   localparam int EXPECT_CONTRAST = 2;
+
+  // Intake slot that a rule-1 word behind a commit is meant to land in
+  localparam int SLOT_ANY = 0;
+  localparam int SLOT_FIRST = 1;
+  localparam int SLOT_SECOND = 2;
 
   // Flags of a candidate word
   localparam int WORD_OPENS = 0;
@@ -259,6 +269,13 @@ module globeflower_hbs_tb;
   longint fresh_open_word = -1;
   longint accept_cycle = 0;
   longint accept_free_cycles = 0;
+  longint accept_words = 0;
+
+  // Backlog rounds: words of the case ahead of the round, its start, and the capacity that the last probe measured
+  longint round_word = 0;
+  longint round_cycle = 0;
+  longint block_capacity = -1;
+  longint block_fill_cycles = -1;
 
   // Runs of cand_ready low
   int ready_low_run = 0;
@@ -448,6 +465,9 @@ module globeflower_hbs_tb;
     if (sb_beat == 0) begin
       sb_bin_x = int'(drain_data[63:56]);
       sb_bin_y = int'(drain_data[127:120]);
+      if (drain_data[191] != want_a[191])
+        fail($sformatf("bin %0d (bin_x %0d, bin_y %0d) carries error flag %0d, expected %0d", head.number, sb_bin_x,
+                       sb_bin_y, drain_data[191], want_a[191]));
       if (close_times.size() > 0) bin_close_cycle = close_times.pop_front();
       latency = core_cycle - bin_close_cycle;
       if (drain_check && head.passes_a == 0 && previous_done_cycle < bin_close_cycle) begin
@@ -642,6 +662,8 @@ module globeflower_hbs_tb;
       end
       if (axi_awvalid && axi_wvalid && seen_awready && seen_wready) begin
         accept_time = $realtime;
+        accept_cycle = core_cycle;
+        accept_words = words_accepted;
         break;
       end
       if ((axi_awvalid && !axi_wvalid && seen_awready) || (axi_wvalid && !axi_awvalid && seen_wready))
@@ -711,6 +733,7 @@ module globeflower_hbs_tb;
         accept_time = $realtime;
         accept_cycle = core_cycle;
         accept_free_cycles = free_cycles;
+        accept_words = words_accepted;
         break;
       end
       if (cycles > bound) begin
@@ -1117,6 +1140,159 @@ module globeflower_hbs_tb;
     end
   endtask
 
+  // Beats of one bin that have left the drain port
+  function automatic int bin_beats_out(input int number);
+    if (sb_done > number) return BEATS_PER_BIN;
+    if (expected.size() > 0 && expected[0].number == number) return sb_beat;
+    return 0;
+  endfunction
+
+  // Fill the block with the drain held until the port stops taking words, and keep the count as its capacity
+  // The intake's two slots are the last places to fill, so the last word taken waits in the second slot.
+  task automatic capacity_probe();
+    longint start;
+    longint quiet_since;
+    longint seen;
+    start = core_cycle;
+    seen = words_accepted;
+    quiet_since = core_cycle;
+    while (core_cycle - quiet_since < PROBE_QUIET_CORE && core_cycle - start < DRAIN_BOUND_CORE) begin
+      @(posedge clk_core);
+      if (words_accepted != seen) begin
+        seen = words_accepted;
+        quiet_since = core_cycle;
+      end
+    end
+    block_capacity = words_accepted - case_first_word - round_word;
+    block_fill_cycles = quiet_since - round_cycle;
+    $display("[%0t] probe: the block holds %0d words of this backlog, the last taken %0d cycles into the round, %0d waiting",
+             $time, block_capacity, block_fill_cycles, stream_words.size());
+    if (stream_words.size() == 0) begin
+      fail($sformatf("the port took all %0d words of the probe, so the block never filled", block_capacity));
+      block_capacity = -1;
+    end else if (!cand_valid || cand_ready) begin
+      fail($sformatf("probe ended with cand_valid %0d and cand_ready %0d, not a word held back", cand_valid, cand_ready));
+      block_capacity = -1;
+    end
+  endtask
+
+  // Rule-1 word behind a commit, then settings writes and STATUS reads until the commit is seen done
+  // The word closes the bin open at the port and waits in the intake. The port must take no further word while the
+  // commit is pending, and the commit ends once the closed bin has issued its last drain read, before any beat of
+  // the word's own bin.
+  task automatic rule1_hold(input int closed_number, input int fresh_number, input longint fresh_word,
+                            input int slot, input logic [11:0] addr, input logic [31:0] data);
+    logic [1:0] resp;
+    bit answered;
+    bit port_failed;
+    logic [31:0] status;
+    longint start;
+    longint fresh_cycle;
+    longint depth;
+    longint beyond;
+    int refused;
+    int closed_out;
+    int fresh_out;
+    string evidence;
+    string place;
+
+    // Wait for the rule-1 word
+    start = core_cycle;
+    while (words_accepted - case_first_word < fresh_word && core_cycle - start < RULE1_BOUND_CORE)
+      @(posedge clk_core);
+    if (words_accepted - case_first_word < fresh_word) begin
+      fail($sformatf("rule-1 word %0d not taken in %0d cycles behind COMMIT with bin %0d open at the port, %0d words taken",
+                     fresh_word, RULE1_BOUND_CORE, closed_number, words_accepted - case_first_word));
+      drain_mode = DRAIN_READY;
+      return;
+    end
+    fresh_cycle = core_cycle;
+    if (stream_words.size() == 0)
+      fail("no word offered behind the rule-1 word, so the port's refusal cannot be checked");
+
+    // Infer its slot from the capacity that the probe measured at the port
+    depth = fresh_word - 1 - round_word;
+    if (block_capacity < 0)
+      place = "a slot not inferred, since no probe measured this backlog";
+    else if (depth + 1 == block_capacity)
+      place = "the intake's second slot, since it filled the block";
+    else if (depth + 1 < block_capacity)
+      place = $sformatf("the intake's first slot, %0d short of a full block", block_capacity - depth - 1);
+    else
+      place = "no slot that the probe found";
+    $display("[%0t] rule-1 word %0d taken in cycle %0d with %0d words of the round ahead of it, landing in %s", $time,
+             fresh_word, fresh_cycle, depth, place);
+    if (block_capacity >= 0 && depth + 1 > block_capacity)
+      fail($sformatf("the port took rule-1 word %0d as word %0d of a backlog that the probe filled with %0d",
+                     fresh_word, depth + 1, block_capacity));
+    if (slot == SLOT_SECOND && depth + 1 != block_capacity)
+      fail($sformatf("the round needs rule-1 word %0d to fill the block, but it is word %0d of %0d",
+                     fresh_word, depth + 1, block_capacity));
+    if (slot == SLOT_FIRST && (block_capacity < 0 || depth + 1 >= block_capacity))
+      fail($sformatf("the round needs rule-1 word %0d in the first slot, but it is word %0d of %0d",
+                     fresh_word, depth + 1, block_capacity));
+    if (slot != SLOT_ANY && fresh_cycle - round_cycle <= block_fill_cycles)
+      fail($sformatf("rule-1 word %0d taken %0d cycles into the round, before the block settled at %0d",
+                     fresh_word, fresh_cycle - round_cycle, block_fill_cycles));
+
+    // Release the drain and poll until the commit is seen done
+    drain_mode = DRAIN_READY;
+    start = core_cycle;
+    refused = 0;
+    port_failed = 1'b0;
+    evidence = "";
+    while (evidence == "") begin
+      axi_write(addr, data, 4'hF, AXI_BOUND_CFG, resp, answered);
+      if (!answered) begin
+        fail($sformatf("write to %03h behind COMMIT was not answered", addr));
+        return;
+      end
+      if (resp == RESP_OKAY) begin
+        evidence = "a settings write answered OKAY";
+      end else if (resp == RESP_SLVERR) begin
+        refused++;
+        beyond = accept_words - case_first_word - fresh_word;
+        if (beyond > 0 && !port_failed) begin
+          fail($sformatf("the port took %0d words behind rule-1 word %0d (taken in cycle %0d) by cycle %0d, where a write accepted was answered SLVERR",
+                         beyond, fresh_word, fresh_cycle, accept_cycle));
+          port_failed = 1'b1;
+        end
+        read_value(ADDR_STATUS, status);
+        beyond = accept_words - case_first_word - fresh_word;
+        if (!status[0]) begin
+          evidence = "STATUS with commit_pending clear";
+        end else if (beyond > 0 && !port_failed) begin
+          fail($sformatf("the port took %0d words behind rule-1 word %0d (taken in cycle %0d) by cycle %0d, where STATUS accepted showed commit_pending",
+                         beyond, fresh_word, fresh_cycle, accept_cycle));
+          port_failed = 1'b1;
+        end
+      end else begin
+        fail($sformatf("write to %03h behind COMMIT answered %0d", addr, resp));
+      end
+      if (evidence == "" && core_cycle - start > PENDING_BOUND_CORE) begin
+        fail($sformatf("STATUS.commit_pending still set %0d cycles after rule-1 word %0d", PENDING_BOUND_CORE,
+                       fresh_word));
+        return;
+      end
+    end
+
+    // Hold the end of the commit to the drain of both bins
+    // The poll sees the end within about 15 clk_cfg cycles, and a bin framed after it needs over 50 clk_core cycles
+    // to reach the drain port, so a beat of the new bin out by now means that the commit waited for that bin.
+    closed_out = bin_beats_out(closed_number);
+    fresh_out = bin_beats_out(fresh_number);
+    $display("[%0t] commit seen done %0d cycles after rule-1 word %0d, by %s, after %0d writes to %03h answered SLVERR",
+             $time, core_cycle - fresh_cycle, fresh_word, evidence, refused, addr);
+    $display("[%0t] bin %0d that it closed: %0d of 128 beats out; its own bin %0d: %0d beats out; %0d words taken",
+             $time, closed_number, closed_out, fresh_number, fresh_out, words_accepted - case_first_word);
+    if (closed_out < BEATS_PER_BIN - DRAIN_CREDITS)
+      fail($sformatf("commit ended, seen by %s in cycle %0d, before bin %0d closed by rule-1 word %0d issued its last drain read (%0d beats out, %0d needed)",
+                     evidence, core_cycle, closed_number, fresh_word, closed_out, BEATS_PER_BIN - DRAIN_CREDITS));
+    if (fresh_out > 0)
+      fail($sformatf("commit ended, seen by %s in cycle %0d, after %0d beats of bin %0d of rule-1 word %0d had left, so it waited for that bin",
+                     evidence, core_cycle, fresh_out, fresh_number, fresh_word));
+  endtask
+
   // COMMIT to an idle block, measuring the run of cand_ready low around it
   task automatic idle_commit();
     int runs_before;
@@ -1438,6 +1614,12 @@ module globeflower_hbs_tb;
         OP_COMMIT_HOLD: commit_hold(int'(a), b[11:0], w[31:0], longint'(c));
         OP_STATUS_POLL: status_poll(int'(a), int'(b), int'(c));
         OP_IDLE_COMMIT: idle_commit();
+        OP_ROUND: begin
+          round_word = longint'(a);
+          round_cycle = core_cycle;
+        end
+        OP_CAPACITY: capacity_probe();
+        OP_RULE1: rule1_hold(int'(a), int'(b), longint'(c), int'(w[51:48]), w[43:32], w[31:0]);
         OP_WAIT_BEAT: begin
           start = core_cycle;
           while (!(sb_done > int'(b) || (expected.size() > 0 && expected[0].number == int'(b) && sb_beat > int'(a)))
@@ -1516,6 +1698,7 @@ module globeflower_hbs_tb;
       sb_done = 0;
       done_cycles.delete();
       case_first_word = words_accepted;
+      block_capacity = -1;
 
       run_script();
       wait_drained(DRAIN_BOUND_CORE);
