@@ -80,6 +80,44 @@ Survivors
        that loads ``response_slverr``
      - Survives, no input reaches it
 
+Commit boundary at the port
+---------------------------
+
+The intake that judges the commit boundary at the port moved the draw onto
+its new registers. Run ``bench-commit-port`` (``signoff run
+signoff/globeflower_hbs.toml --only lock,design,bench,mutants,coverage -j
+4`` on commit ``8cdc164``, with cases ``commit_backlog`` and ``commit_idle``)
+left two new survivors in control logic, both on the mark of a word taken
+after the commit while it sits in the intake's second slot:
+
+.. code-block:: text
+
+   note: survivor 106 (control): rtl/cand_intake.sv:117: the value after 'if (!rst_n) begin' stuck at 0, in the logic of u_cand_intake.spare_fresh_q
+   note: survivor 107 (control): rtl/cand_intake.sv:114: u_cand_intake.spare_fresh_q stuck at 0 in 'spare_load ? push_fresh : spare_fresh_q', in the logic of u_cand_intake.spare_fresh_next
+
+No case had a framing rule 1 word taken while a commit waited. Case
+``commit_rule1`` now loads a backlog with the drain held, latches a commit
+with a bin open at the port, and offers a word of another bin. Over five
+rounds the word lands in the second slot three times and in the first slot
+twice, and the bench checks that the closed bin keeps the old settings and
+its error flag, that the word's bin renders with the new settings, and that
+the commit ends before any beat of that bin leaves. With
+``spare_fresh_q`` held at 0 in a scratch copy of the RTL the case fails::
+
+   ERROR bin 16 (bin_x 17, bin_y 112) drained with the settings of the other side of the commit
+
+Run ``bench-rule1`` (``--only lock,design,bench,mutants``, commit
+``3aadc20``) then read:
+
+.. code-block:: text
+
+   PASS  mutants      2 of 2 items passed, 684 s
+     all: 93.333 % (at least 85), 28 of 30 caught (1 others proved equivalent, 1 set aside)
+     control: 95 % (at least 70), 19 of 20 caught (0 others proved equivalent)
+
+Mutants 106 and 107 are caught by the commit run, and the survivors are
+3, 26 and 91, as below.
+
 Mutant 31, the near window
 --------------------------
 
