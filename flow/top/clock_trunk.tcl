@@ -1078,15 +1078,19 @@ proc ::trunk::net_driver {net} {
 # depth sorter's payload registers in the channel at x 111 um sat one split buffer and 60 um of leaf wire behind their
 # neighbours, and the tap 2 and tap 3 ladders ended 40 to 55 ps short for their register leaves. Each register's driver
 # is judged by its sinks. A late leaf moves its input up one level of its own tree, which stays behind the same gates,
-# and a parent left without loads is removed. An early leaf, or a gate whose sinks are all early, gets delay buffers ahead of it. The repeaters' gates keep their
-# offset for the broadcast promise, so their registers are left out.
-proc trim_clock_leaves {low_ps high_ps} {
+# and a parent left without loads is removed. An early leaf, or a gate whose sinks are all early, gets delay buffers ahead of it.
+# The repeaters' registers keep their offset for the broadcast promise, so they are judged in a window of their own,
+# the repeater window, which starts at the offset less 15 ps. Global routing of the tree that left them out spread them
+# over 44 ps and made them the latest registers of the top.
+proc trim_clock_leaves {low_ps high_ps {repeater_window_ps 30.0}} {
   set block [ord::get_db_block]
   set target [::trunk::tile_mean]
   set low [expr {$target + $low_ps}]
   set high [expr {$target + $high_ps}]
+  set repeater_low [expr {$target + $::trunk::repeater_offset_ps - 15.0}]
+  set repeater_high [expr {$repeater_low + $repeater_window_ps}]
 
-  # Leave out the repeaters' registers
+  # Mark the repeaters' registers
   set kept {}
   foreach inst [$block getInsts] {
     if {[string match {gen_quadrant*u_repeater_gate*} [$inst getName]] && [string match ICG* [[$inst getMaster] getName]]} {
@@ -1101,12 +1105,10 @@ proc trim_clock_leaves {low_ps high_ps} {
 
     # Group the registers by the driver of their clock pin
     set groups {}
+    set repeater_drivers {}
     foreach pin [sta::all_registers -clock_pins] {
       lassign [sta::sta_to_db_pin $pin] iterm bterm
       if {$iterm eq "NULL" || $iterm eq "" || [[[$iterm getInst] getMaster] isBlock]} {
-        continue
-      }
-      if {[dict exists $kept [[$iterm getInst] getName]]} {
         continue
       }
       set time [::trunk::arrival [::trunk::pin_name $iterm]]
@@ -1117,6 +1119,9 @@ proc trim_clock_leaves {low_ps high_ps} {
       if {$driver eq "NULL"} {
         continue
       }
+      if {[dict exists $kept [[$iterm getInst] getName]]} {
+        dict set repeater_drivers [$driver getName] 1
+      }
       dict lappend groups [$driver getName] $time
     }
 
@@ -1124,11 +1129,21 @@ proc trim_clock_leaves {low_ps high_ps} {
     set lifted 0
     set delayed 0
     set spread {1e9 -1e9}
+    set repeater_spread {1e9 -1e9}
     dict for {name times} $groups {
       set earliest [tcl::mathfunc::min {*}$times]
       set latest [tcl::mathfunc::max {*}$times]
-      lset spread 0 [expr {min([lindex $spread 0], $earliest)}]
-      lset spread 1 [expr {max([lindex $spread 1], $latest)}]
+      if {[dict exists $repeater_drivers $name]} {
+        set low [expr {$target + $::trunk::repeater_offset_ps - 15.0}]
+        set high [expr {$low + $repeater_window_ps}]
+        lset repeater_spread 0 [expr {min([lindex $repeater_spread 0], $earliest)}]
+        lset repeater_spread 1 [expr {max([lindex $repeater_spread 1], $latest)}]
+      } else {
+        set low [expr {$target + $low_ps}]
+        set high [expr {$target + $high_ps}]
+        lset spread 0 [expr {min([lindex $spread 0], $earliest)}]
+        lset spread 1 [expr {max([lindex $spread 1], $latest)}]
+      }
       set driver [$block findInst $name]
       set input [::trunk::clock_input $driver]
       if {$input eq "NULL"} {
@@ -1169,8 +1184,8 @@ proc trim_clock_leaves {low_ps high_ps} {
         incr delayed
       }
     }
-    puts [format "trunk: trim round %d, registers %.1f to %.1f ps at SS against %.1f to %.1f, lifted %d leaves, delayed %d" \
-      $round {*}$spread $low $high $lifted $delayed]
+    puts [format "trunk: trim round %d, registers %.1f to %.1f ps at SS against %.1f to %.1f, repeaters %.1f to %.1f against %.1f to %.1f, lifted %d leaves, delayed %d" \
+      $round {*}$spread [expr {$target + $low_ps}] [expr {$target + $high_ps}] {*}$repeater_spread $repeater_low $repeater_high $lifted $delayed]
     if {!$lifted && !$delayed} {
       break
     }

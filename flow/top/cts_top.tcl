@@ -62,7 +62,8 @@ align_drain_group 10.0
 # Bring the outlying leaves into the window
 # The window on the estimate is 30 ps either side of the tiles' mean. Routing took compact leaves 30 to 39 ps earlier and
 # the long channel leaves only 8 ps in run top-early-lead, against a flat limit of 100 ps with the tiles over 61 ps.
-trim_clock_leaves -30.0 30.0
+# The repeaters' registers take a window of 30 ps of their own, 15 ps ahead of their offset to 15 ps after it.
+trim_clock_leaves -30.0 30.0 30.0
 repair_clock_slew 55.0
 detailed_placement
 estimate_parasitics -placement
