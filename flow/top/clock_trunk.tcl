@@ -17,6 +17,7 @@ namespace eval ::trunk {
   variable drain_reach_um 40.0
   variable bundle_gates 16
   variable repeater_offset_ps 30.0
+  variable lift_fanout 12
   variable early_lead_ps 10.0
   variable count 0
   variable designed_nets {}
@@ -1162,6 +1163,14 @@ proc trim_clock_leaves {low_ps high_ps {repeater_window_ps 30.0}} {
         if {[string match clktrunk_* [$parent getName]] && ![string match clktrunk_split_* [$parent getName]]} {
           continue
         }
+        # Lift onto a buffer's net of a few loads only
+        # Leaves lifted onto a clock gate's output in run top-commit-port loaded the gate until its registers came 600 ps late.
+        set target_net [[::trunk::clock_input $parent] getNet]
+        set grandparent [::trunk::net_driver $target_net]
+        if {$grandparent eq "NULL" || ![string match BUF* [[$grandparent getMaster] getName]]
+            || [llength [$target_net getITerms]] > $::trunk::lift_fanout} {
+          continue
+        }
         # Remove the parent when this leaf is its only load
         set net [$input getNet]
         ::trunk::move_load $input [[::trunk::clock_input $parent] getNet]
@@ -1189,5 +1198,13 @@ proc trim_clock_leaves {low_ps high_ps {repeater_window_ps 30.0}} {
     if {!$lifted && !$delayed} {
       break
     }
+
+    # Stop once a round leaves the latest register later than the round before
+    set latest_now [expr {max([lindex $spread 1], [lindex $repeater_spread 1])}]
+    if {[info exists latest_before] && $latest_now > $latest_before + 2.0} {
+      puts "trunk: trim stopped, the latest register moved from [format %.1f $latest_before] to [format %.1f $latest_now] ps"
+      break
+    }
+    set latest_before $latest_now
   }
 }
