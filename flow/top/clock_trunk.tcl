@@ -16,6 +16,7 @@ namespace eval ::trunk {
   variable taps_per_column 2
   variable drain_reach_um 40.0
   variable bundle_gates 16
+  variable bundle_span_um 120.0
   variable repeater_offset_ps 30.0
   variable lift_fanout 12
   variable early_lead_ps 10.0
@@ -407,6 +408,31 @@ proc build_clock_trunk {} {
         }
       }
       set tap_gates [lmap iterm $loads {expr {$iterm in $tap_registers ? [continue] : $iterm}}]
+      # Keep a gate with far-flung registers out of the bundle
+      # Its tree is deeper than its neighbours', so it needs a ladder level of its own. The live settings' gate, 476
+      # registers over 177 um, sat 37 ps after the target in its bundle on the final tile views, and the trim's lifts
+      # then split its registers 80 ps apart.
+      set wide {}
+      foreach iterm $tap_gates {
+        set xs {}
+        set ys {}
+        foreach sink [::trunk::sinks_below $iterm] {
+          lassign [::trunk::pin_xy $sink] x y
+          lappend xs $x
+          lappend ys $y
+        }
+        if {![llength $xs]} {
+          continue
+        }
+        set span [expr {max([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs], [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys])}]
+        if {$span > $::trunk::bundle_span_um} {
+          lappend wide $iterm
+          ::trunk::move_load $iterm $tap_net
+          lappend elements $iterm
+          puts [format "trunk: tap %d keeps %s apart, its %d registers span %.1f um" $index [[$iterm getInst] getName] [llength $xs] $span]
+        }
+      }
+      set tap_gates [lmap iterm $tap_gates {expr {$iterm in $wide ? [continue] : $iterm}}]
       if {[llength $tap_gates] > $::trunk::bundle_gates} {
         # Bundle a crowd of gates under one tree
         # One ladder net across a few dozen gates spreads their clock by its own wire, so the builder balances them instead.
