@@ -27,6 +27,15 @@ from = ["rst_core_n", "rst_cfg_n"]
 reason = "each reset pin ends on its domain's two-flop reset synchronizer"
 modes = ["func"]
 
+# Reset pins in shift
+# Mode shift leaves scan_en free, so each pin also reaches its synchronizer's first stage through the scan mux.
+[[crossing]]
+scheme = "reset"
+from = ["rst_core_n", "rst_cfg_n"]
+to = ["u_core_reset_sync.u_sync.meta", "u_cfg_reset_sync.u_sync.meta"]
+reason = "in mode shift each reset pin still ends only on the first stage of its domain's two-flop reset synchronizer"
+modes = ["shift"]
+
 # Clock-domain crossings of the AXI4-Lite slave
 [[crossing]]
 scheme = "synchroniser"
