@@ -179,7 +179,8 @@ Ports                       Clock       Direction    ``-max`` (ps)  ``-min`` (ps
 ``drain_ready``             clk_core    in           425            0
 ``axi_*`` inputs            clk_cfg     in           945            0
 ``axi_*`` outputs           clk_cfg     out          945            0
-``scan_en``, ``scan_in``    clk_core    in           283            0
+``scan_in``                 clk_core    in           283            0
+``scan_en``                 clk_core    in           3000 in shift  0
 ``scan_out``                clk_core    out          283            0
 ``scan_out`` of a chain     clk_cfg     out          566            0
 that ends on clk_cfg
@@ -188,7 +189,9 @@ that ends on clk_cfg
 ==========================  ==========  ===========  =============  ===========
 
 In mode ``shift`` every port takes 3000 ps each way, 30% of the 10 ns shift
-period. Every input is driven by a ``BUFx4_ASAP7_75t_L`` and every output
+period. Mode ``func`` holds ``scan_en`` low by case analysis, so its budget
+applies in mode ``shift`` alone, where the sign-off times it into every scan
+flop's ``SE`` pin and every clock gate's test pin. Every input is driven by a ``BUFx4_ASAP7_75t_L`` and every output
 drives 5 fF. The reset pins are asynchronous. Each is bounded to one
 ``clk_core`` period after its domain's mean clock arrival, and has no hold
 check.
@@ -258,9 +261,28 @@ last, so its ``scan_out`` is timed against ``clk_cfg``.
 
 In mode ``shift`` you drive ``scan_en`` high and both clocks from the tester
 at 10 ns, on the same edges, since the chains pass from ``clk_core`` flops
-into ``clk_cfg`` flops. Capture is timed in mode ``func``. The chain
-lengths are printed by ``checks/integration_figures.py`` on the release run,
-from the stitchers' reports.
+into ``clk_cfg`` flops. The sign-off times ``scan_en`` in mode ``shift`` into
+every ``SE`` pin and every clock gate's test pin, and the hand-off folder
+holds its figures for each level and corner
+(``LEVEL_scan_enable_CORNER.rpt``). Arrivals count from the clock edge at
+the register nearest the mean clock arrival and include the 3000 ps
+budget, so a worst setup slack of S ps lets ``scan_en`` settle up to
+3000 + S ps after that edge.
+
+=====================  ======  ======  ============  ===========  ==========
+Level                  Corner  Pins    Latest pin    Setup slack  Hold slack
+                                       arrival (ps)  (ps)         (ps)
+=====================  ======  ======  ============  ===========  ==========
+``splat_tile``         SS      3,712   4510.6        5611.6       28.9
+``splat_tile``         FF      3,712   4032.5        6020.3       12.5
+``globeflower_hbs``    SS      11,628  7868.3        2539.7       23.3
+``globeflower_hbs``    FF      11,628  6298.9        3950.2       12.1
+=====================  ======  ======  ============  ===========  ==========
+
+The figures are those of runs ``tile-scan-shift`` and ``top-commit-port``.
+Capture is timed in mode ``func``. The chain lengths are printed by
+``checks/integration_figures.py`` on the release run, from the stitchers'
+reports.
 
 Clock-domain crossings
 ----------------------

@@ -259,6 +259,36 @@ estimated from placement. Area is the standard-cell area without fill.
      - 0 in routing
      - not recorded (53,587 cells)
      - :doc:`three_rows`
+   * - top-scale-trial
+     - ``globeflower_hbs`` on trial tile views without extraction, clocks on M4 to M7 with M7 at its own spacing, three clock wire scales
+     - Global route: spread of the top and the tiles' means 101.2, 91.2 and 127.5 ps at scales 1.0, 1.3 and 1.6
+     - not recorded
+     - not recorded
+     - not recorded
+     - 0
+     - not routed
+     - not recorded
+     - :doc:`commit_port`
+   * - tile-scan-shift
+     - ``splat_tile``, the layout of run tile-three-rows, ``scan_en`` free in mode shift
+     - Routed, GDS, sign-off: SIGNOFF PASS (27), release bars SIGNOFF PASS (28)
+     - +11.7
+     - 0
+     - +5.4
+     - 0
+     - 0
+     - 5,109.6 (39,856 cells)
+     - :doc:`commit_port`
+   * - top-commit-port
+     - ``globeflower_hbs`` with the intake's port boundary on the tile of run tile-scan-shift, clocks on M4 to M7, repeater window, bounded lifts, wide clock gates on their own ladder levels
+     - Routed, GDS, sign-off: SIGNOFF FAIL (slack: four scan-input hold misses; electrical: one slew pin; clocks: a stale pending row); flat skew 119.0 ps
+     - +13.0
+     - 0
+     - -4.0 (FF), -5.1 (SS)
+     - 0
+     - 0 in routing
+     - 8,261.5 (top cells)
+     - :doc:`commit_port`
    * - top-split-leaves
      - ``globeflower_hbs``, spine on the nearest row, split clock leaves, locked repair rounds at global route
      - Routed, GDS, full sign-off: SIGNOFF FAIL (open: slack, clocks, electrical)

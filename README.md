@@ -9,51 +9,56 @@ global stall. Each finished bin leaves on a 256-bit stream to the compositor.
 The block is built in ASAP7 for 1.06 GHz (943 ps) at SS, 0.63 V, 100 C, with
 hold at FF.
 
-![Routed top level (run top-clock-m6): the top's cells in the spine, the channels and the east margin, around the sixteen splat_tile copies](doc/images/top_final.png)
+![Routed top level (run top-commit-port): the top's cells in the spine, the channels and the east margin, around the sixteen splat_tile copies](doc/images/top_final.png)
 
 ## Status
 
-The last pair of levels that gives **SIGNOFF PASS** at both levels is run
+The layout of this commit is the tile of run `tile-scan-shift` and the top
+of run `top-commit-port` ([commit boundary and scan enable](runs/commit_port.rst)).
+The tile gives **SIGNOFF PASS** with 27 checks, and its release bars
+(`signoff run --release`) give **SIGNOFF PASS** with 28. It holds 57.6%
+final utilization, +11.7 ps of setup at SS and +5.4 ps of hold at FF.
+
+The top is not signed off. Its sign-off gives SIGNOFF FAIL on three checks.
+`slack` finds four hold misses on paths from scan inputs, by 5.1 ps at SS
+and 4.0 ps at FF at worst, in both modes. `electrical` finds one pin with a
+slew of 321.9 ps against 320 ps at SS. `clocks` fails only because
+`signoff/pending` still held a row for a port-skew miss of an earlier run,
+which this top does not have, and the row is now removed.
+The other 27 checks pass, `drc` and `lvs` among them.
+`signoff/pending` lists each miss with its figure. No hold or repair ECO
+has been run on the routed top.
+
+The project's own timing checks on this pair pass flat setup at SS
+(+13.0 ps), flat skew at FF (71.1 ps), the broadcast hold promise in all 16
+copies and every latency stage at SS. They fail flat skew at SS (119.0 ps
+against 100 ps) and flat hold at FF (-7.7 ps on the four scan-input
+endpoints). The latency stages at FF, the scan flush, the four-state reset
+run, the floorplan, SLVT and position-tie checks and the hand-off view
+checks were still running when this status was written, so they stand
+unchecked on this pair.
+
+The last pair that gave **SIGNOFF PASS** at both levels is run
 `top-slew-margin` (flow of commit `c11d7b9`, top models of `db522ea`). Its
-tile holds 58.2% final utilization against the specification's 58%, so
-that pair is not released. You rebuild it with `make signoff` at commit
+tile holds 58.2% final utilization against the specification's 58%, so that
+pair is not released. You rebuild it with `make signoff` at commit
 `58ede30`, whose flow is that of the run.
-
-The flow at this commit builds a tile that meets 58%. Run
-`tile-three-rows` rounds the tile's core up to a whole row pair in the same
-96.12 um outline and gives 57.6% final utilization, +11.7 ps of setup at SS
-and +5.4 ps of hold at FF, and **SIGNOFF PASS** with 27 checks. Its release
-bars (`signoff run --release`) also give **SIGNOFF PASS**, with 28 checks.
-
-The top on that tile (run `top-clock-m6`) is not signed off. Its clock nets
-now route on M4 to M6, since a clock wire with double spacing cannot sit on
-M7 beside the kept image-bus tracks, which stopped the first top on the new
-tile with three markers. The top then routed with no violation, but its
-depth-sorter clock roots became slower, and its `clk_core` tree lost its
-balance. The sign-off's `clocks` check fails on port skew (52.0 ps against
-47.15 ps at SS), and the project's flat checks read 129.6 ps of skew
-against 100 ps at SS, -19.5 ps of setup on the stall path into one tile,
-and -0.4 ps of hold at FF from a scan input to a depth-sorter register. The
-other own checks pass on this pair: floorplans and the M7 keep-out, SLVT
-share, tile position ties, scan shift through all chains, four-state reset
-and the hand-off views ([runs/three_rows.rst](runs/three_rows.rst)).
-`signoff/pending` lists the misses.
 
 ## Targets and results
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock at SS | 943 ps | Tile +2.8 ps, top +12.4 ps, routed, extracted and checked flat | `tile-eco-chain`, `top-slew-margin` in [runs](runs/index.rst) |
-| Hold at FF | no violation | Tile +3.5 ps, top +1.5 ps after the swap ECO | `tile-eco-chain`, `top-slew-margin` |
-| Size | about 400,000 placed cells | 690,325 (16 x 39,760 tile, 54,165 top, without fill) | `tile-eco-chain`, `top-slew-margin` |
+| Core clock at SS | 943 ps | Tile +11.7 ps, top +13.0 ps, routed, extracted and checked flat | `tile-scan-shift`, `top-commit-port` in [runs](runs/index.rst) |
+| Hold at FF | no violation | Tile +5.4 ps; top misses by 4.0 ps at FF and 5.1 ps at SS on four scan-input paths | `tile-scan-shift`, `top-commit-port` |
+| Size | about 400,000 placed cells | 689,926 (16 x 39,856 tile, 52,230 top, without fill) | `tile-scan-shift`, `top-commit-port` |
 | Lanes per tile | 2 to 4 | 2, nearest the planned size | [lanes sizing](runs/lanes_sizing.rst) |
-| Tile utilization | 58% final | 58.2% routed (5,138 um2 of cells in an 8,828 um2 core), unmet in the signed-off pair; 57.6% in run `tile-three-rows`, whose top is not signed off | `tile-eco-chain`, `tile-three-rows` |
-| Tile outline | 9,300 um2 at most | 9,239 um2, 96.12 um square | `tile-eco-chain` |
-| Top outline | 210,000 um2 at most | 209,792 um2, 453.3 x 462.8 um | `top-slew-margin` |
-| Channels between tiles | 12 um at most | 10.15 um between columns, 11.88 um between rows | `top-slew-margin` |
-| Skew on `clk_core` | 100 ps | 90.1 ps at SS, 65.8 ps at FF, flat on the final netlists; port skew within the sign-off limit at every corner | `top-slew-margin` |
-| SLVT share | 25% at most | 2.2% tile, 0.2% top | `tile-eco-chain`, `top-slew-margin` |
-| Static IR drop | 1.0% tile, 1.5% top | both pass sign-off's `ir` | `tile-eco-chain`, `top-slew-margin` |
+| Tile utilization | 58% final | 57.6% routed | `tile-scan-shift` |
+| Tile outline | 9,300 um2 at most | 9,239 um2, 96.12 um square | `tile-scan-shift` |
+| Top outline | 210,000 um2 at most | 209,792 um2, 453.3 x 462.8 um | `top-commit-port` |
+| Channels between tiles | 12 um at most | 10.15 um between columns, 11.88 um between rows | `top-commit-port` |
+| Skew on `clk_core` | 100 ps | 119.0 ps at SS flat on the final netlists, unmet; port skew within the sign-off limit at every corner. Run `top-slew-margin` read 90.1 ps | `top-commit-port`, `top-slew-margin` |
+| SLVT share | 25% at most | 3.2% tile, 0.1% top | `tile-scan-shift`, `top-commit-port` |
+| Static IR drop | 1.0% tile, 1.5% top | both pass sign-off's `ir` | `tile-scan-shift`, `top-commit-port` |
 | Conflict stalls, portrait workload | 15% of issue cycles at most | 0.000%; 38.4% in the directed stress case, where two lanes cap it at 50% | bench `test=workload`, `test=stress`, [stall stress](runs/stall_stress.rst) |
 | Broadcast latency | 3 cycles at most, equal for all tiles | 2 register stages in all 16 tiles, slack positive at SS and FF | `top-slew-margin`, [latency stages](runs/latency_stages.rst) |
 | Stall latency | 3 cycles at most after the check | edge h+3 suppressed in all 16 tiles, slack positive at SS and FF | `top-slew-margin`, [latency stages](runs/latency_stages.rst) |
@@ -62,10 +67,14 @@ and the hand-off views ([runs/three_rows.rst](runs/three_rows.rst)).
 ## RTL freeze
 
 The RTL was frozen at commit `c9da7b0`. Any later change needs a reason from
-a report, a review finding or a failing test. One change has been made since:
-`drain_ctrl` has two output registers behind a registered select, since run
-`top-balanced` missed setup by 41.2 ps from `drain_ready` through the FIFO's
-counters ([drain output stage](runs/drain_output_stage.rst)). At freeze the
+a report, a review finding or a failing test. Two changes have been made
+since. `drain_ctrl` has two output registers behind a registered select,
+since run `top-balanced` missed setup by 41.2 ps from `drain_ready` through
+the FIFO's counters ([drain output stage](runs/drain_output_stage.rst)).
+`cand_intake` judges the commit boundary at the candidate port, since bench
+cases `commit_backlog` and `commit_idle` showed a bin taken before a commit
+rendered with the new settings and `STATUS.idle` set while taken words
+waited ([commit boundary and scan enable](runs/commit_port.rst)). At freeze the
 routed tile held 5,129 um2 of standard cells, which at 58% gives the 96.2 um
 tile and the top outline of about 456 x 458 um that the goals take.
 
@@ -86,7 +95,7 @@ SIGNOFF PASS signs a level off. The ASAP7 platform is read from
 | `make final-tile` | The tile's clock tree, routing, ECO, fill, GDS and extracted timing |
 | `make final-top views-top` | The top's scan chains, clock trees, routing, threshold-swap ECO, fill, GDS, extracted timing and timing models |
 | `make final-top TOP_ECO=repair` | The same with the repair ECO, which routes again after its repair and takes over an hour at the top |
-| `make views` | The hand-off folder `build/handoff`: GDS, abstracts, timing models, netlists, SPEF and stand-alone SDCs of both levels, with a manifest |
+| `make views` | The hand-off folder `build/handoff`: GDS, abstracts, timing models, netlists, SPEF, stand-alone SDCs and the `scan_en` shift reports of both levels, with a manifest |
 | `make signoff` | Both levels to GDS, `signoff run` on the tile and then the top, the hand-off views, and the project's own checks on them |
 | `make checks` | The own checks on the final views: flat timing and skew, the broadcast hold promise, latency stages and their slack, tile position ties, SLVT share, final floorplans and M7 keep-out, scan shift through every chain, four-state reset, and each hand-off view against its source |
 | `make checks-selftest` | Each own check run on a planted fault, which it must fail |
@@ -110,14 +119,18 @@ depend on it.
 
 ## Open items
 
-The top on the 58% tile needs its clock skew back. A global-route trial
-shows that clock rules with M7's own spacing on M7, with the clocks on M4 to
-M7 again, take the top's register spread from 131.8 to 110.2 ps at SS, which
-is still over 100 ps. The depth sorter's long gated clock roots also need
-shortening or balancing on the routed layers. Neither change has been run
-to a detailed route. `signoff/pending` lists each check that has not
-passed, with its figure. The mutants that survive the bench, and the logic that no input
-reaches with two lanes, are in [runs/mutants.rst](runs/mutants.rst).
+The top of run `top-commit-port` needs a hold and repair ECO on its routed
+database for its four scan-input hold misses and its one slew miss. Its
+flat `clk_core` skew reads 119.0 ps at SS against 100 ps. A clock gate with
+far-flung registers now takes a ladder level of its own, which brought the
+top's own registers from 116.8 to 102.6 ps on the global route, and the
+broadcast repeaters' registers now set the late end, since one delay buffer
+of 34 ps took three of their gates 18 to 23 ps past their aim. The
+broadcast hold promise that their aim protects holds with 36.2 to 48.0 ps
+at FF against the 14 ps that it needs, so the aim has room to come down.
+`signoff/pending` lists each check that has not passed, with its figure.
+The mutants that survive the bench, and the logic that no input reaches
+with two lanes, are in [runs/mutants.rst](runs/mutants.rst).
 
 ## History
 
@@ -128,4 +141,8 @@ the limit and left the top's `electrical` check open. Run `top-slew-margin`
 (commits `c11d7b9` and `db522ea`) closes that check and the top's timing
 model, and its release bars pass on both levels. Run `tile-three-rows`
 (commit `4c06791`) brings the tile to 57.6% with its release bars passing,
-and release 1.0 now waits for a top on that tile.
+and release 1.0 now waits for a top on that tile. Run `top-clock-m6` routed
+that top with its clocks on M4 to M6 and lost its skew. Runs
+`tile-scan-shift` and `top-commit-port` (commit `77940c0`) carry the
+intake's port boundary and time `scan_en` in mode `shift`, with the top's
+clocks on M4 to M7 again.
