@@ -326,8 +326,23 @@ It recorded setup +12.95 ps at SS, 68,632 timed endpoints in place of
      - 71.1 ps, pass
    * - Broadcast hold promise at FF
      - 36.2 to 48.0 ps in the 16 copies, pass (limit 14 ps)
-   * - Latency stages at SS
-     - 121 checks, pass
+   * - Latency stages at SS and FF
+     - pass
+   * - Scan flush
+     - 4 tile chains and 16 top chains (longest 4,367 flops), pass
+   * - Four-state reset, floorplans and M7 keep-out, SLVT share, position ties
+     - pass
+   * - Abstracts and stand-alone SDCs of both levels
+     - pass
+   * - Timing models of the top
+     - fail: the setup arcs from ``scan_en`` to ``clk_cfg`` registers differ from the timing run by 943.00 ps at every corner (SS: model 248.68 ps, run 1191.68 ps)
+
+The model check compared ``scan_en`` arcs for the first time in this run,
+since the earlier models had none. The difference is exactly one
+``clk_core`` period on the one arc between the two clocks, ``scan_en``
+referenced to ``clk_core`` and captured by ``clk_cfg`` registers, while the
+tile's models, which have one clock, agree on every arc. Whether the model
+or the check's reading of that arc is wrong has not been found.
 
 The first sign-off run of this top failed ``crossings`` in mode ``shift``
 and was stopped there. With ``scan_en`` free there, each reset pin reaches the first
@@ -348,7 +363,5 @@ What failed or went unchecked
 * The repeater ladder trial was stopped at its tree stage, and no tree that
   meets the flat skew limit was routed.
 * The wide-gate change was judged on the global route of one tree only.
-* The latency stages at FF, the scan flush through every chain, the
-  four-state reset run, the floorplan, SLVT and position-tie checks and the
-  hand-off view checks had not ended when the session's work was landed,
-  so they are unchecked on this pair.
+* The top's timing models fail the model check on the ``scan_en`` setup
+  arcs to ``clk_cfg`` registers, with the cause not found.

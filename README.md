@@ -29,14 +29,17 @@ The other 27 checks pass, `drc` and `lvs` among them.
 `signoff/pending` lists each miss with its figure. No hold or repair ECO
 has been run on the routed top.
 
-The project's own timing checks on this pair pass flat setup at SS
-(+13.0 ps), flat skew at FF (71.1 ps), the broadcast hold promise in all 16
-copies and every latency stage at SS. They fail flat skew at SS (119.0 ps
-against 100 ps) and flat hold at FF (-7.7 ps on the four scan-input
-endpoints). The latency stages at FF, the scan flush, the four-state reset
-run, the floorplan, SLVT and position-tie checks and the hand-off view
-checks were still running when this status was written, so they stand
-unchecked on this pair.
+The project's own checks on this pair pass flat setup at SS (+13.0 ps),
+flat skew at FF (71.1 ps), the broadcast hold promise in all 16 copies,
+every latency stage at SS and FF, the scan flush through all 4 tile chains
+and 16 top chains, the four-state reset run, the floorplans and M7 keep-out,
+the SLVT share, the tile position ties, the abstracts and the stand-alone
+SDCs. They fail flat skew at SS (119.0 ps against 100 ps), flat hold at FF
+(-7.7 ps on the four scan-input endpoints), and the top's timing models,
+whose setup arcs from `scan_en` to `clk_cfg` registers differ from the
+timing run by exactly one `clk_core` period (943 ps) at every corner. The
+cause of that difference, in the model or in the check's reading of an arc
+between the two clocks, has not been found.
 
 The last pair that gave **SIGNOFF PASS** at both levels is run
 `top-slew-margin` (flow of commit `c11d7b9`, top models of `db522ea`). Its
