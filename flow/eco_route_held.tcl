@@ -161,11 +161,11 @@ while {1} {
   incr attempt
 }
 
-# Route the ECO's nets of the last markers again
-# The ECO's nets that the last markers name lose their wires and are routed again, while the router keeps every other routed net. Two rounds are allowed.
+# Route the nets of the last markers again
+# The ECO's and kept nets that the last markers name lose their wires and are routed again, while the router keeps every other routed net. Two rounds are allowed.
 set report $::env(RESULTS)/$::env(NAME).drc.rpt
 for {set round 1} {$round <= 2 && [drt::detailed_route_num_drvs] > 0} {incr round} {
-  set nets [dict filter [marker_nets $report] script {name net} {dict exists $to_route $name}]
+  set nets [dict filter [marker_nets $report] script {name net} {expr {[dict exists $to_route $name] || [dict exists $kept $name]}}]
   if {[dict size $nets] == 0} {
     break
   }
@@ -181,41 +181,17 @@ for {set round 1} {$round <= 2 && [drt::detailed_route_num_drvs] > 0} {incr roun
   held_step "repair round $round left [drt::detailed_route_num_drvs] violations"
 }
 
-# Stop on open nets or on markers at the ECO's nets
-# Markers that name kept nets alone are let through. Some stand at kept wires that the router never moved, but the router moves kept nets in its later passes, and in run top-marker-blocks two of the 20 markers that it let through were shorts between moved kept nets and held nets, which sign-off's LVS found.
-set violations [drt::detailed_route_num_drvs]
+# Stop on open nets
+# The router's last markers are left to the check that follows, which compares the markers around every routed net with those of the layout before the route. The router moves kept nets in its later passes, and in run top-marker-blocks two of the markers that it ended with were shorts between moved kept nets and held nets.
 set open 0
 foreach name [concat [dict keys $to_route] [dict keys $kept]] {
   if {[[$block findNet $name] getWire] eq "NULL"} {
     incr open
   }
 }
-set at_eco 0
-set at_kept 0
-if {$violations > 0} {
-  set file [open $report r]
-  set text [read $file]
-  close $file
-  foreach {line sources} [regexp -all -inline -line {^\s*srcs:(.*)$} $text] {
-    set touches 0
-    foreach source $sources {
-      if {[string match net:* $source]} {
-        set name [string range $source 4 end]
-        if {[dict exists $to_route $name] || [dict exists $to_route [string map {[ \\[ ] \\]} $name]]} {
-          set touches 1
-        }
-      }
-    }
-    if {$touches} {
-      incr at_eco
-    } else {
-      incr at_kept
-    }
-  }
-}
-held_step "[dict size $to_route] nets routed and [dict size $kept] kept, $open nets without wires, $at_eco markers at the ECO's nets, $at_kept at kept nets only"
-if {$open > 0 || $at_eco > 0} {
-  error "the held-net route left $open nets open and $at_eco markers at the ECO's nets"
+held_step "[dict size $to_route] nets routed and [dict size $kept] kept, $open nets without wires, [drt::detailed_route_num_drvs] markers left by the router"
+if {$open > 0} {
+  error "the held-net route left $open nets open"
 }
 
 # Write the routed and kept nets
