@@ -25,6 +25,12 @@ export SYNTH_LIBERTY = $(call lib_files,LVT,SS)
 export LIB_SS = $(call lib_files,LVT,SS) $(call lib_files,SLVT,SS)
 export LIB_FF = $(call lib_files,LVT,FF) $(call lib_files,SLVT,FF)
 KIT = $(TECH_LEF) $(CELL_LEFS) $(LIB_SS) $(LIB_FF)
+# The top's hold swaps also take RVT, which has the LVT footprint and is slower. Only those swaps and the stages after them read it.
+LEF_RVT = $(PLATFORM_DIR)/lef/asap7sc7p5t_28_R_1x_220121a.lef
+# Name each RVT view by the release that sign-off reads, since the kit also holds a newer FF release of SIMPLE beside its link to it.
+rvt_files = $(foreach release,AO_RVT_$(1)_nldm_211120 INVBUF_RVT_$(1)_nldm_220122 OA_RVT_$(1)_nldm_211120 SEQ_RVT_$(1)_nldm_220123 SIMPLE_RVT_$(1)_nldm_211120,$(wildcard $(LIB_DIR)/asap7sc7p5t_$(release).lib*))
+LIB_SS_RVT = $(call rvt_files,SS)
+LIB_FF_RVT = $(call rvt_files,FF)
 
 # Stage stamps: a stage is redone when the content of its inputs changes
 stamp = flow/stamp.sh $@ $(filter-out FORCE,$^) --

@@ -46,7 +46,7 @@ def liberty_files(platform):
     folder = os.path.join(platform, "lib", "NLDM")
     files = []
     for group in ("AO", "INVBUF", "OA", "SIMPLE", "SEQ"):
-        for vt in ("LVT", "SLVT"):
+        for vt in ("LVT", "RVT", "SLVT"):
             found = sorted(glob.glob(os.path.join(folder, f"asap7sc7p5t_{group}_{vt}_TT_nldm_2*.lib*")))
             if not found:
                 stop(f"no {group} {vt} TT Liberty in {folder}")

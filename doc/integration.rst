@@ -39,6 +39,12 @@ File                                Content
 The kit has one set of extraction rules, so the SS and FF files hold the
 same parasitics. The typical models are written on them too.
 
+Both levels are built from the kit's LVT cells, with SLVT cells where timing
+repair and the clock trees need them. The top also holds 25 RVT buffers and
+inverters on hold paths. The GDS carries the layouts of all three, and
+the netlist names them, so a chip-level timer or netlist check needs the
+kit's RVT Liberty and LEF besides the LVT and SLVT ones.
+
 Each timing model is written by a run of the timer with one corner loaded,
 from the level's SDC without its driving cells, since
 ``write_timing_model`` would otherwise count the clock port's driver into

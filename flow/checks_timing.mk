@@ -27,25 +27,25 @@ checks-timing: checks-flat-ss checks-flat-ff checks-latency checks-tile-position
 
 # Time the flat design, one corner a session
 checks-flat-ss:
-	$(call run_check,$(flat_env) CORNER=ss LIBS="$(LIB_SS)" TOP_SPEF=$(TOP_DIR)/final_ss.spef TILE_SPEF=$(TILE_DIR)/final_ss.spef \
+	$(call run_check,$(flat_env) CORNER=ss LIBS="$(top_libs_ss)" TOP_SPEF=$(TOP_DIR)/final_ss.spef TILE_SPEF=$(TILE_DIR)/final_ss.spef \
 	  $(STA) checks/flat_timing.tcl,$(CHECKS_DIR)/flat_timing_ss.log)
 checks-flat-ff:
-	$(call run_check,$(flat_env) CORNER=ff LIBS="$(LIB_FF)" TOP_SPEF=$(TOP_DIR)/final_ff.spef TILE_SPEF=$(TILE_DIR)/final_ff.spef \
+	$(call run_check,$(flat_env) CORNER=ff LIBS="$(top_libs_ff)" TOP_SPEF=$(TOP_DIR)/final_ff.spef TILE_SPEF=$(TILE_DIR)/final_ff.spef \
 	  $(STA) checks/flat_timing.tcl,$(CHECKS_DIR)/flat_timing_ff.log)
 
 # Count the register stages of the broadcast and the stall, and time each stage at both corners
 latency_env = $(flat_env) BROADCAST_STAGES=$(BROADCAST_STAGES) STALL_CYCLES=$(STALL_CYCLES)
 checks-latency: checks-latency-ss checks-latency-ff
 checks-latency-ss:
-	$(call run_check,$(latency_env) CORNER=ss LIBS="$(LIB_SS)" TOP_SPEF=$(TOP_DIR)/final_ss.spef TILE_SPEF=$(TILE_DIR)/final_ss.spef \
+	$(call run_check,$(latency_env) CORNER=ss LIBS="$(top_libs_ss)" TOP_SPEF=$(TOP_DIR)/final_ss.spef TILE_SPEF=$(TILE_DIR)/final_ss.spef \
 	  $(STA) checks/latency.tcl,$(CHECKS_DIR)/latency_ss.log)
 checks-latency-ff:
-	$(call run_check,$(latency_env) CORNER=ff LIBS="$(LIB_FF)" TOP_SPEF=$(TOP_DIR)/final_ff.spef TILE_SPEF=$(TILE_DIR)/final_ff.spef \
+	$(call run_check,$(latency_env) CORNER=ff LIBS="$(top_libs_ff)" TOP_SPEF=$(TOP_DIR)/final_ff.spef TILE_SPEF=$(TILE_DIR)/final_ff.spef \
 	  $(STA) checks/latency.tcl,$(CHECKS_DIR)/latency_ff.log)
 
 # Check that every tile's position pins are tied to its own row and column
 checks-tile-position:
-	$(call run_check,TOP_NETLIST=$(TOP_DIR)/final.v TILE_NETLIST=$(TILE_DIR)/final.v REPORTS=$(CHECKS_DIR) LIBS="$(LIB_SS)" \
+	$(call run_check,TOP_NETLIST=$(TOP_DIR)/final.v TILE_NETLIST=$(TILE_DIR)/final.v REPORTS=$(CHECKS_DIR) LIBS="$(top_libs_ss)" \
 	  $(STA) checks/tile_position.tcl,$(CHECKS_DIR)/tile_position.log)
 
 # Count the SLVT cells of each level
@@ -69,6 +69,6 @@ checks-layout:
 # Show that every check fails on a faulty input
 checks-selftest-timing:
 	SELFTEST_DIR=$(CHECKS_DIR)/selftest_timing TILE_DIR=$(TILE_DIR) TOP_DIR=$(TOP_DIR) TILE_VIEWS=$(TILE_VIEWS) TOP_SDC=$(TOP_SDC) \
-	  LIB_SS="$(LIB_SS)" LIB_FF="$(LIB_FF)" OPENROAD="$(OPENROAD)" OPENROAD_PYTHON="$(OPENROAD_PYTHON)" STA="$(STA)" \
+	  LIB_SS="$(top_libs_ss)" LIB_FF="$(top_libs_ff)" OPENROAD="$(OPENROAD)" OPENROAD_PYTHON="$(OPENROAD_PYTHON)" STA="$(STA)" \
 	  BROADCAST_STAGES=$(BROADCAST_STAGES) STALL_CYCLES=$(STALL_CYCLES) SPINE_UTILIZATION=$(TOP_SPINE_UTILIZATION) \
 	  bash checks/selftest_timing.sh

@@ -12,4 +12,8 @@ read_def $::env(INPUT)
 add_global_connection -net VDD -pin_pattern {^VDD$} -power
 add_global_connection -net VSS -pin_pattern {^VSS$} -ground
 global_connect
+
+# Set the routing layers again
+# DEF does not carry them, and the final floorplan check reads them from the database.
+set_routing_layers -signal $::env(ROUTING_LAYERS) -clock $::env(CLOCK_LAYERS)
 write_db $::env(OUTPUT)

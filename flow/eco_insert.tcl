@@ -4,6 +4,19 @@
 # No extraction runs here, since extraction rewrites the loaded wires and drops the router's patches. The plans extracted and timed the wires in sessions of their own, one corner each.
 source $::env(LIBRARIES)
 read_db $::env(INPUT)
+
+# Read the hold swaps' RVT views, LEF first
+if {[info exists ::env(SWAP_LEFS)]} {
+  foreach lef $::env(SWAP_LEFS) {
+    read_lef -library $lef
+  }
+  foreach file $::env(SWAP_LIBS_SS) {
+    read_liberty -corner ss $file
+  }
+  foreach file $::env(SWAP_LIBS_FF) {
+    read_liberty -corner ff $file
+  }
+}
 source flow/setup.tcl
 
 set block [ord::get_db_block]

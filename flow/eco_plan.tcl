@@ -9,6 +9,17 @@ foreach file $::env(LIBS) {
   read_liberty $file
 }
 read_db $::env(INPUT)
+
+# Read the cell views of the hold swaps' threshold
+# RVT shares the LVT footprint and pins and is slower, so a data cell on a hold path swaps to it without new wires. Its Liberty is read after its LEF, since the timer links a cell to its master when the Liberty is read, and a swap onto an unlinked master crashed the timer.
+if {[info exists ::env(SWAP_LEFS)]} {
+  foreach lef $::env(SWAP_LEFS) {
+    read_lef -library $lef
+  }
+  foreach file $::env(SWAP_LIBS) {
+    read_liberty $file
+  }
+}
 source flow/setup.tcl
 
 # Extract the routed wires and read them back before the constraints
@@ -156,6 +167,184 @@ if {[info exists ::env(SKEW_LIMIT)]} {
   }
   plan_step [format "%d clock cells swapped to SLVT for the spread, setup %.1f ps, hold %.1f ps" $skew_swaps \
     [picoseconds [sta::worst_slack_cmd max]] [picoseconds [sta::worst_slack_cmd min]]]
+}
+
+# Give the cells of a hold path that a slower threshold delays
+# Only LVT buffers and inverters between the start and the end point are taken, each with its delay on the path, so the launching register and the logic of other paths keep their threshold.
+proc hold_path_cells {end} {
+  set cells {}
+  set previous ""
+  set start [get_full_name [get_property $end startpoint]]
+  foreach point [get_property $end points] {
+    set pin [get_property $point pin]
+    set arrival [get_property $point arrival]
+    if {$previous eq "" && [get_full_name $pin] ne $start} {
+      continue
+    }
+    if {$previous ne "" && ![get_property $pin is_port] && [get_property $pin direction] eq "output"} {
+      set inst [[sta::sta_to_db_pin $pin] getInst]
+      if {[regexp {^(BUF|HB|INV)\w*_ASAP7_75t_L$} [[$inst getMaster] getName]]} {
+        lappend cells [list $inst [expr {$arrival - $previous}]]
+      }
+    }
+    set previous $arrival
+  }
+  return [lsort -real -decreasing -index 1 $cells]
+}
+
+# Give the first LVT cell up the clock path of a register pin
+proc capture_clock_cell {pin_name} {
+  set iterm [[[sta::sta_to_db_pin [get_pins $pin_name]] getInst] findITerm CLK]
+  if {$iterm eq "NULL"} {
+    return ""
+  }
+  for {set level 0} {$level < $::env(SKEW_LEVELS)} {incr level} {
+    set driver [clock_driver $iterm]
+    if {$driver eq ""} {
+      return ""
+    }
+    set master_name [[$driver getMaster] getName]
+    if {[regexp {^(BUF|ICG)\w+_ASAP7_75t_L$} $master_name]} {
+      return $driver
+    }
+    if {![regexp {^(BUF|ICG)\w+_ASAP7_75t_SL$} $master_name]} {
+      return ""
+    }
+    set iterm [$driver findITerm [expr {[string match ICG* $master_name] ? "CLK" : "A"}]]
+  }
+  return ""
+}
+
+# Give the hold endpoints under the margins, worst first
+proc hold_endpoints {} {
+  set ends [dict create]
+  foreach end [find_timing_paths -path_delay min -group_path_count 1000 -endpoint_path_count 1 -slack_max $::env(HOLD_MARGIN) -sort_by_slack] {
+    set pin [get_property $end endpoint]
+    if {![get_property $pin is_port]} {
+      dict set ends [get_full_name $pin] $::env(HOLD_MARGIN)
+    }
+  }
+  if {[info exists ::env(PORT_HOLD_MARGIN)]} {
+    foreach end [find_timing_paths -path_delay min -from [all_inputs -no_clocks] -group_path_count 1000 -endpoint_path_count 1 -slack_max $::env(PORT_HOLD_MARGIN) -sort_by_slack] {
+      set pin [get_property $end endpoint]
+      if {![get_property $pin is_port]} {
+        dict set ends [get_full_name $pin] $::env(PORT_HOLD_MARGIN)
+      }
+    }
+  }
+  return $ends
+}
+
+# Give an endpoint's worst hold path, from input ports alone where its margin is the ports'
+# Each search frees the paths of the one before, so only the last search's path is returned.
+proc worst_hold_path {pin_name margin} {
+  set ends [find_timing_paths -path_delay min -to [get_pins $pin_name] -group_path_count 1 -endpoint_path_count 1]
+  if {[llength $ends] == 0 || $margin == $::env(HOLD_MARGIN) || [picoseconds [[lindex $ends 0] slack]] < $::env(HOLD_MARGIN)} {
+    return [lindex $ends 0]
+  }
+  return [lindex [find_timing_paths -path_delay min -from [all_inputs -no_clocks] -to [get_pins $pin_name] -group_path_count 1 -endpoint_path_count 1] 0]
+}
+
+# Swap cells on hold paths to slower or faster thresholds
+# Each endpoint under its margin first swaps the LVT buffers and inverters of its worst path to RVT, the slowest delay first, and then the LVT clock cells up its own register's clock path to SLVT, so that its clock arrives earlier. A swap that takes setup below SETUP_FLOOR ps, where this corner times setup, or the worst hold below its value before, is taken back. The endpoint list is read again after each pass, since a clock swap moves the hold of paths from that register.
+if {[info exists ::env(HOLD_SWAPS)]} {
+  set swapped [dict create]
+  foreach line $plan {
+    dict set swapped [lindex $line 1] 1
+  }
+  set timed_setup [expr {$corner eq "ss"}]
+  set data_swaps 0
+  set clock_swaps 0
+  for {set pass 1} {$pass <= 4} {incr pass} {
+    set ends [hold_endpoints]
+    set progress 0
+    dict for {pin_name margin} $ends {
+      for {set step 0} {$step < 12} {incr step} {
+        set hold_before [sta::worst_slack_cmd min]
+        set end [worst_hold_path $pin_name $margin]
+        if {$end eq "" || [picoseconds [$end slack]] >= $margin} {
+          break
+        }
+        set target ""
+        set kind data
+        foreach entry [hold_path_cells $end] {
+          set inst [lindex $entry 0]
+          if {![dict exists $swapped [$inst getName]]} {
+            set target $inst
+            break
+          }
+        }
+        if {$target eq ""} {
+          set kind clock
+          set target [capture_clock_cell $pin_name]
+          if {$target ne "" && [dict exists $swapped [$target getName]]} {
+            set target ""
+          }
+        }
+        if {$target eq ""} {
+          break
+        }
+        set master [$target getMaster]
+        set suffix [expr {$kind eq "data" ? "_ASAP7_75t_R" : "_ASAP7_75t_SL"}]
+        set twin [$db findMaster [regsub {_ASAP7_75t_L$} [$master getName] $suffix]]
+        if {$twin eq "NULL"} {
+          error "eco_plan: no [regsub {_ASAP7_75t_L$} [$master getName] $suffix] for [$target getName]"
+        }
+        dict set swapped [$target getName] 1
+        $target swapMaster $twin
+        set setup_low [expr {$timed_setup && [picoseconds [sta::worst_slack_cmd max]] < $::env(SETUP_FLOOR)}]
+        if {$setup_low || [sta::worst_slack_cmd min] < $hold_before - 1e-13} {
+          $target swapMaster $master
+          continue
+        }
+        lappend plan [list swap [$target getName] [$twin getName] hold]
+        incr [expr {$kind eq "data" ? "data_swaps" : "clock_swaps"}]
+        incr progress
+      }
+    }
+    plan_step [format "hold swaps pass %d: %d endpoints under their margins, %d data cells to RVT and %d clock cells to SLVT so far, setup %.1f ps, hold %.1f ps" \
+      $pass [dict size $ends] $data_swaps $clock_swaps [picoseconds [sta::worst_slack_cmd max]] [picoseconds [sta::worst_slack_cmd min]]]
+    if {$progress == 0} {
+      break
+    }
+  }
+}
+
+# Take back hold swaps that cost setup
+# The corners plan apart, so a swap that the fast corner took is checked here at SS against SETUP_FLOOR on its cell's own pins, and taken back if a path through it falls below.
+if {[info exists ::env(CHECK_SWAPS)]} {
+  set kept {}
+  set taken_back 0
+  foreach line $plan {
+    if {[lindex $line 3] ne "hold"} {
+      lappend kept $line
+      continue
+    }
+    set inst [$block findInst [lindex $line 1]]
+    set worst 1e6
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set slack [get_property [sta::find_pin [$inst getName]/[[$iterm getMTerm] getName]] slack_max]
+        if {[string is double -strict $slack]} {
+          set worst [expr {min($worst, $slack)}]
+        }
+      }
+    }
+    if {$worst < $::env(SETUP_FLOOR)} {
+      set old [regsub {_ASAP7_75t_(R|SL)$} [lindex $line 2] {_ASAP7_75t_L}]
+      $inst swapMaster [$db findMaster $old]
+      incr taken_back
+      continue
+    }
+    lappend kept $line
+  }
+  set plan $kept
+  plan_step [format "%d hold swaps taken back for setup, setup %.1f ps, hold %.1f ps" $taken_back [picoseconds [sta::worst_slack_cmd max]] [picoseconds [sta::worst_slack_cmd min]]]
+  # Stop where a clock swap still costs setup
+  # A clock swap moves the capturing register's setup, which its own cell's pins do not show.
+  if {[picoseconds [sta::worst_slack_cmd max]] < $::env(SETUP_FLOOR)} {
+    error [format "eco_plan: setup %.1f ps after the hold swaps, under the %s ps floor" [picoseconds [sta::worst_slack_cmd max]] $::env(SETUP_FLOOR)]
+  }
 }
 
 # List the hold endpoints under the margin

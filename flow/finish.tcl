@@ -8,9 +8,16 @@ set ::clock_tree_built 1
 read_constraints $::env(SDC)
 
 # Fill every gap in the rows
-# The widest decap cells go first and the half-site filler closes the last gaps. Both flavours are offered, since a gap takes the implant of the cells beside it.
+# The widest decap cells go first and the half-site filler closes the last gaps. LVT and SLVT fill are offered, and RVT fill where RVT cells stand, since a gap takes the implant of the cells beside it and the placer stops on an implant without fill.
+set flavours {L SL}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[string match *_ASAP7_75t_R [[$inst getMaster] getName]]} {
+    lappend flavours R
+    break
+  }
+}
 set fill_cells {}
-foreach vt {L SL} {
+foreach vt $flavours {
   foreach name {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
     lappend fill_cells ${name}_ASAP7_75t_$vt
   }

@@ -16,7 +16,7 @@ macro_gds = os.environ.get("MACRO_GDS", "").split()
 missing = [path for path in lefs if not os.path.isfile(path)]
 if missing:
     raise RuntimeError(f"gds: LEF files not found: {' '.join(missing)}")
-cell_gds = [os.path.join(platform, "gds", name) for name in ("asap7sc7p5t_28_L_220121a.gds", "asap7sc7p5t_28_SL_220121a.gds")]
+cell_gds = [os.path.join(platform, "gds", name) for name in ("asap7sc7p5t_28_L_220121a.gds", "asap7sc7p5t_28_R_220121a.gds", "asap7sc7p5t_28_SL_220121a.gds")]
 
 # Read the DEF with the kit's layer map
 # The kit's technology file names its LEFs relative to the DEF, so they are given here by full path instead.

@@ -51,6 +51,9 @@ TOP_HOLD_DELAY_FF = 6
 TOP_SETUP_WINDOW = 60
 TOP_SETUP_COST_SS = 15
 TOP_SLEW_BUFFER = BUFx4_ASAP7_75t_L
+# Route only the nets of the new cells, with their neighbours held
+# The neighbours' nets of the slew buffer include the drain chains' long select nets, and routing them again with every other net held added markers against held nets and on themselves.
+TOP_INSERT_NEIGHBOR_HALO = 0
 # Hold the top's latest register within the flat skew limit of the tiles' earliest, less a margin for the tile model
 # In run top-commit-port the broadcast repeaters' branches put the top's latest register at 641.1 ps at SS, 119.0 ps after the tiles' earliest, while every other top register arrived by 615 ps.
 TOP_SKEW_LIMIT = 100
@@ -91,6 +94,13 @@ TILE_LIB_SS = $(TILE_VIEWS)/$(TILE)_ss.lib
 TILE_LIB_FF = $(TILE_VIEWS)/$(TILE)_ff.lib
 TILE_LIB_TT = $(TILE_VIEWS)/$(TILE)_tt.lib
 export LIB_TT = $(call lib_files,LVT,TT) $(call lib_files,SLVT,TT)
+LIB_TT_RVT = $(call rvt_files,TT)
+# Give the stages after the hold swaps the RVT views as well
+top_rvt_env = CELL_LEFS="$(CELL_LEFS) $(LEF_RVT)" LIB_SS="$(LIB_SS) $(LIB_SS_RVT)" LIB_FF="$(LIB_FF) $(LIB_FF_RVT)"
+top_swap_env = SWAP_LEFS=$(LEF_RVT) SETUP_FLOOR=$(TOP_SWAP_SETUP_MARGIN)
+top_libs_ss = $(LIB_SS) $(LIB_SS_RVT)
+top_libs_ff = $(LIB_FF) $(LIB_FF_RVT)
+top_libs_tt = $(LIB_TT) $(LIB_TT_RVT)
 
 top_env = DESIGN=$(TOP) TILE=$(TILE) RESULTS=$(TOP_DIR) SDC=$(TOP_SDC)
 tile_view_env = DESIGN=$(TILE) INPUT=$(TILE_VIEW_SOURCE) VIEWS=$(TILE_VIEWS) SDC=$(TILE_SDC) BLOCKED_LAYERS="M1 M2 M3 M4 M5"
@@ -220,30 +230,39 @@ $(TOP_DIR)/eco_swap.odb: $(TOP_DIR)/eco_swap.stamp
 	$(top_env) $(top_tile_env) LIBRARIES=flow/top/libraries_top.tcl INPUT=$(top_swap_input) SWAPS=$(TOP_DIR)/eco_swaps.txt OUTPUT=$@ \
 	  $(OPENROAD) -log $(TOP_DIR)/eco_swap_apply.log flow/eco_swap_apply.tcl
 
-# Plan at SS and then at FF, each corner in a session of its own, insert the planned buffers, and route the changed nets with every other net held
+# Plan at SS and then at FF, each corner in a session of its own, check the plan at both corners, insert what is left, and route the changed nets with every other net held
+# The plans swap cells of hold paths to RVT, or clock cells of the capturing register to SLVT, before they list any hold buffer, since a swap needs no new wires. The check sessions take back swaps that cost setup at SS and list the endpoints still under the margin for buffers.
 # $(1) stage, $(2) input database, $(3) prefix of the plans
 define eco_insert_round
 $(TOP_DIR)/$(1).stamp: $(2) $(TILE_LEF) $(TILE_LIB_SS) $(TILE_LIB_FF) $(TOP_SDC) flow/libraries.tcl flow/top/libraries_top.tcl flow/setup.tcl \
   flow/eco_plan.tcl flow/eco_insert.tcl flow/eco_route_held.tcl flow/eco_route_held.sh flow/eco_route_check.tcl flow/def_splice.py flow/def_to_db.tcl FORCE
-	@$$(stamp) $(KIT) $(TOP_INSERT_HOLD_MARGIN) $(TOP_PORT_HOLD_MARGIN) $(TOP_HOLD_BUFFER) $(TOP_HOLD_DELAY_SS) $(TOP_HOLD_DELAY_FF) $(TOP_SETUP_WINDOW) $(TOP_SETUP_COST_SS) $(TOP_SLEW_BUFFER) \
-	  $(TOP_SKEW_LIMIT) $(TOP_SKEW_MARGIN) $(TOP_SKEW_LEVELS) $(TOP_CHECK_HALO) $(TOP_ECO_NEIGHBOR_HALO) $(TOP_ROUTE_ITERATIONS) $(TOP_ROUTING_LAYERS) $(TOP_CLOCK_LAYERS) $(TOP_LAYER_ADJUSTMENTS) $(TOP_ROUTE_THREADS)
+	@$$(stamp) $(KIT) $(LEF_RVT) $(LIB_SS_RVT) $(LIB_FF_RVT) $(TOP_SWAP_SETUP_MARGIN) $(TOP_INSERT_HOLD_MARGIN) $(TOP_PORT_HOLD_MARGIN) $(TOP_HOLD_BUFFER) $(TOP_HOLD_DELAY_SS) $(TOP_HOLD_DELAY_FF) $(TOP_SETUP_WINDOW) $(TOP_SETUP_COST_SS) $(TOP_SLEW_BUFFER) \
+	  $(TOP_SKEW_LIMIT) $(TOP_SKEW_MARGIN) $(TOP_SKEW_LEVELS) $(TOP_CHECK_HALO) $(TOP_INSERT_NEIGHBOR_HALO) $(TOP_ROUTE_ITERATIONS) $(TOP_ROUTING_LAYERS) $(TOP_CLOCK_LAYERS) $(TOP_LAYER_ADJUSTMENTS) $(TOP_ROUTE_THREADS)
 $(TOP_DIR)/$(1).odb: $(TOP_DIR)/$(1).stamp
-	$$(top_env) INPUT=$(2) HOLD_MARGIN=$(TOP_INSERT_HOLD_MARGIN) PORT_HOLD_MARGIN=$(TOP_PORT_HOLD_MARGIN) CORNER=ss LIBS="$$(LIB_SS) $(TILE_LIB_SS)" TILE_LIB=$(TILE_LIB_SS) \
-	  SPEF=$(TOP_DIR)/$(3)_ss.spef PLAN=$(TOP_DIR)/$(3)_ss.txt SETUP_WINDOW=$(TOP_SETUP_WINDOW) \
+	$$(top_env) $$(top_swap_env) INPUT=$(2) HOLD_MARGIN=$(TOP_INSERT_HOLD_MARGIN) PORT_HOLD_MARGIN=$(TOP_PORT_HOLD_MARGIN) CORNER=ss LIBS="$$(LIB_SS) $(TILE_LIB_SS)" SWAP_LIBS="$$(LIB_SS_RVT)" TILE_LIB=$(TILE_LIB_SS) \
+	  SPEF=$(TOP_DIR)/$(3)_ss.spef PLAN=$(TOP_DIR)/$(3)_ss.txt SETUP_WINDOW=$(TOP_SETUP_WINDOW) HOLD_SWAPS=1 \
 	  SKEW_LIMIT=$(TOP_SKEW_LIMIT) SKEW_MARGIN=$(TOP_SKEW_MARGIN) SKEW_LEVELS=$(TOP_SKEW_LEVELS) \
 	  $$(OPENROAD) -log $(TOP_DIR)/$(3)_ss.log flow/eco_plan.tcl
-	$$(top_env) INPUT=$(2) HOLD_MARGIN=$(TOP_INSERT_HOLD_MARGIN) PORT_HOLD_MARGIN=$(TOP_PORT_HOLD_MARGIN) CORNER=ff LIBS="$$(LIB_FF) $(TILE_LIB_FF)" \
-	  SPEF=$(TOP_DIR)/$(3)_ff.spef PRIOR=$(TOP_DIR)/$(3)_ss.txt PLAN=$(TOP_DIR)/$(3)_ff.txt \
+	$$(top_env) $$(top_swap_env) INPUT=$(2) HOLD_MARGIN=$(TOP_INSERT_HOLD_MARGIN) PORT_HOLD_MARGIN=$(TOP_PORT_HOLD_MARGIN) CORNER=ff LIBS="$$(LIB_FF) $(TILE_LIB_FF)" SWAP_LIBS="$$(LIB_FF_RVT)" \
+	  SPEF=$(TOP_DIR)/$(3)_ff.spef PRIOR=$(TOP_DIR)/$(3)_ss.txt PLAN=$(TOP_DIR)/$(3)_ff.txt HOLD_SWAPS=1 SKEW_LEVELS=$(TOP_SKEW_LEVELS) \
 	  $$(OPENROAD) -log $(TOP_DIR)/$(3)_ff.log flow/eco_plan.tcl
-	$$(top_env) $$(top_tile_env) LIBRARIES=flow/top/libraries_top.tcl NAME=$(1) INPUT=$(2) PLANS="$(TOP_DIR)/$(3)_ss.txt $(TOP_DIR)/$(3)_ff.txt" \
+	$$(top_env) $$(top_swap_env) INPUT=$(2) HOLD_MARGIN=$(TOP_INSERT_HOLD_MARGIN) CORNER=ss LIBS="$$(LIB_SS) $(TILE_LIB_SS)" SWAP_LIBS="$$(LIB_SS_RVT)" \
+	  SPEF=$(TOP_DIR)/$(3)_ss_check.spef PRIOR=$(TOP_DIR)/$(3)_ff.txt PLAN=$(TOP_DIR)/$(3)_ss_check.txt SETUP_WINDOW=$(TOP_SETUP_WINDOW) CHECK_SWAPS=1 \
+	  $$(OPENROAD) -log $(TOP_DIR)/$(3)_ss_check.log flow/eco_plan.tcl
+	$$(top_env) $$(top_swap_env) INPUT=$(2) HOLD_MARGIN=$(TOP_INSERT_HOLD_MARGIN) CORNER=ff LIBS="$$(LIB_FF) $(TILE_LIB_FF)" SWAP_LIBS="$$(LIB_FF_RVT)" \
+	  SPEF=$(TOP_DIR)/$(3)_ff_check.spef PRIOR=$(TOP_DIR)/$(3)_ss_check.txt PLAN=$(TOP_DIR)/$(3)_ff_check.txt \
+	  $$(OPENROAD) -log $(TOP_DIR)/$(3)_ff_check.log flow/eco_plan.tcl
+	$$(top_env) $$(top_tile_env) $$(top_swap_env) LIBRARIES=flow/top/libraries_top.tcl NAME=$(1) INPUT=$(2) PLANS="$(TOP_DIR)/$(3)_ss_check.txt $(TOP_DIR)/$(3)_ff_check.txt" \
+	  SWAP_LIBS_SS="$$(LIB_SS_RVT)" SWAP_LIBS_FF="$$(LIB_FF_RVT)" \
 	  HOLD_MARGIN=$(TOP_INSERT_HOLD_MARGIN) HOLD_BUFFER=$(TOP_HOLD_BUFFER) HOLD_DELAY_SS=$(TOP_HOLD_DELAY_SS) HOLD_DELAY_FF=$(TOP_HOLD_DELAY_FF) \
-	  SETUP_COST_SS=$(TOP_SETUP_COST_SS) SLEW_BUFFER=$(TOP_SLEW_BUFFER) NEIGHBOR_HALO=$(TOP_ECO_NEIGHBOR_HALO) \
+	  SETUP_COST_SS=$(TOP_SETUP_COST_SS) SLEW_BUFFER=$(TOP_SLEW_BUFFER) NEIGHBOR_HALO=$(TOP_INSERT_NEIGHBOR_HALO) \
 	  $$(OPENROAD) -log $(TOP_DIR)/$(1).log flow/eco_insert.tcl
-	NAME=$(1) RESULTS=$(TOP_DIR) INPUT=$(TOP_DIR)/$(1)_patched.def NETS=$(TOP_DIR)/$(1)_nets.txt TILE_LEF=$(TILE_LEF) \
+	$$(top_rvt_env) NAME=$(1) RESULTS=$(TOP_DIR) INPUT=$(TOP_DIR)/$(1)_patched.def NETS=$(TOP_DIR)/$(1)_nets.txt TILE_LEF=$(TILE_LEF) \
 	  ROUTING_LAYERS=$(TOP_ROUTING_LAYERS) CLOCK_LAYERS=$(TOP_CLOCK_LAYERS) LAYER_ADJUSTMENTS="$(TOP_LAYER_ADJUSTMENTS)" ROUTE_ITERATIONS=$(TOP_ROUTE_ITERATIONS) \
 	  ROUTED_NETS=$(TOP_DIR)/$(1)_routed_nets.txt OUTPUT=$(TOP_DIR)/$(1)_routed.def SPLICED=$(TOP_DIR)/$(1).def CHECK_HALO=$(TOP_CHECK_HALO) \
 	  THREADS=$(TOP_ROUTE_THREADS) bash flow/eco_route_held.sh
-	TILE_LEF=$(TILE_LEF) INPUT=$(TOP_DIR)/$(1).def OUTPUT=$$@ $$(OPENROAD) -log $(TOP_DIR)/$(1)_db.log flow/def_to_db.tcl
+	$$(top_rvt_env) TILE_LEF=$(TILE_LEF) INPUT=$(TOP_DIR)/$(1).def ROUTING_LAYERS=$(TOP_ROUTING_LAYERS) CLOCK_LAYERS=$(TOP_CLOCK_LAYERS) OUTPUT=$$@ \
+	  $$(OPENROAD) -log $(TOP_DIR)/$(1)_db.log flow/def_to_db.tcl
 endef
 # Run a second round on the first's routed result
 # The first round reroutes the new cells' neighbours, which moves other endpoints by a few ps. In run top-corner-eco it left hold at -1.2 ps and -0.5 ps at FF on two scan inputs of the depth sorter that its plan had read above the margin, and the second round buffered them.
@@ -252,24 +271,24 @@ $(eval $(call eco_insert_round,eco_insert2,$(TOP_DIR)/eco_insert.odb,eco_plan2))
 
 # Fill and write the final database, DEF and netlist
 $(TOP_DIR)/final.stamp: $(top_finish_input) $(TOP_SDC) flow/libraries.tcl flow/top/libraries_top.tcl flow/setup.tcl flow/finish.tcl FORCE
-	@$(stamp) $(KIT)
+	@$(stamp) $(KIT) $(LEF_RVT) $(LIB_SS_RVT) $(LIB_FF_RVT)
 $(TOP_DIR)/final.odb $(TOP_DIR)/final.def $(TOP_DIR)/final.v &: $(TOP_DIR)/final.stamp
-	$(top_env) $(top_tile_env) $(top_route_env) INPUT=$(top_finish_input) \
+	$(top_env) $(top_tile_env) $(top_route_env) $(top_rvt_env) INPUT=$(top_finish_input) \
 	  $(OPENROAD) -log $(TOP_DIR)/finish.log flow/finish.tcl
 
 # Extract and time each corner in a session of its own
 $(TOP_DIR)/final_%.stamp: $(TOP_DIR)/final.odb $(TILE_VIEWS)/$(TILE)_%.lib $(TOP_SDC) flow/setup.tcl flow/report.tcl flow/final_timing.tcl FORCE
-	@$(stamp) $(corner_libs_$*)
+	@$(stamp) $(top_libs_$*)
 .PRECIOUS: $(TOP_DIR)/final_%.stamp
 $(TOP_DIR)/final_%.spef: $(TOP_DIR)/final_%.stamp
-	$(top_env) INPUT=$(TOP_DIR)/final.odb CORNER=$* LIBS="$(corner_libs_$*) $(TILE_VIEWS)/$(TILE)_$*.lib" \
+	$(top_env) INPUT=$(TOP_DIR)/final.odb CORNER=$* LIBS="$(top_libs_$*) $(TILE_VIEWS)/$(TILE)_$*.lib" \
 	  $(OPENROAD) -log $(TOP_DIR)/final_$*.log flow/final_timing.tcl
 
 # Stream the GDS with the tile's own layout
 $(TOP_DIR)/gds.stamp: $(TOP_DIR)/final.def $(TILE_LEF) $(TILE_DIR)/final.gds flow/gds.py FORCE
 	@$(stamp)
 $(TOP_DIR)/final.gds: $(TOP_DIR)/gds.stamp
-	DESIGN=$(TOP) INPUT=$(TOP_DIR)/final.def OUTPUT=$@ MACRO_LEFS=$(TILE_LEF) MACRO_GDS=$(TILE_DIR)/final.gds MACRO_COUNT=16 \
+	$(top_rvt_env) DESIGN=$(TOP) INPUT=$(TOP_DIR)/final.def OUTPUT=$@ MACRO_LEFS=$(TILE_LEF) MACRO_GDS=$(TILE_DIR)/final.gds MACRO_COUNT=16 \
 	  klayout -b -r flow/gds.py > $(TOP_DIR)/gds.log
 
 # Save a picture of the routed top
@@ -283,19 +302,19 @@ $(TOP_DIR)/final.png: $(TOP_DIR)/image.stamp
 top_view_env = DESIGN=$(TOP) INPUT=$(TOP_DIR)/final.odb VIEWS=$(TOP_VIEWS) SDC=$(TOP_SDC) BLOCKED_LAYERS="M1 M2 M3 M4 M5 M6" OPEN_LAYERS="M7 M8 M9"
 # Each model's clock tree paths are then written again from the measured insertion delays, since write_timing_model leaves out the tiles' own insertion on extracted wires.
 $(TOP_VIEWS)/$(TOP).lef $(TOP_VIEWS)/$(TOP)_ss.lib &: $(TOP_DIR)/final.odb $(TOP_DIR)/final_ss.spef $(TILE_LIB_SS) $(TOP_SDC) flow/views.tcl flow/top/model_clock_tree.tcl
-	$(top_view_env) CORNER=ss LIBS="$(LIB_SS) $(TILE_LIB_SS)" SPEF=$(TOP_DIR)/final_ss.spef \
+	$(top_view_env) CORNER=ss LIBS="$(top_libs_ss) $(TILE_LIB_SS)" SPEF=$(TOP_DIR)/final_ss.spef \
 	  $(OPENROAD) -log $(TOP_VIEWS)/views_ss.log flow/views.tcl
-	$(top_view_env) LIBS="$(LIB_SS) $(TILE_LIB_SS)" SPEF=$(TOP_DIR)/final_ss.spef MODEL=$(TOP_VIEWS)/$(TOP)_ss.lib \
+	$(top_view_env) LIBS="$(top_libs_ss) $(TILE_LIB_SS)" SPEF=$(TOP_DIR)/final_ss.spef MODEL=$(TOP_VIEWS)/$(TOP)_ss.lib \
 	  $(OPENROAD) -log $(TOP_VIEWS)/model_clock_tree_ss.log flow/top/model_clock_tree.tcl
 $(TOP_VIEWS)/$(TOP)_ff.lib: $(TOP_DIR)/final.odb $(TOP_DIR)/final_ff.spef $(TILE_LIB_FF) $(TOP_SDC) flow/views.tcl flow/top/model_clock_tree.tcl
-	$(top_view_env) CORNER=ff LIBS="$(LIB_FF) $(TILE_LIB_FF)" SPEF=$(TOP_DIR)/final_ff.spef \
+	$(top_view_env) CORNER=ff LIBS="$(top_libs_ff) $(TILE_LIB_FF)" SPEF=$(TOP_DIR)/final_ff.spef \
 	  $(OPENROAD) -log $(TOP_VIEWS)/views_ff.log flow/views.tcl
-	$(top_view_env) LIBS="$(LIB_FF) $(TILE_LIB_FF)" SPEF=$(TOP_DIR)/final_ff.spef MODEL=$@ \
+	$(top_view_env) LIBS="$(top_libs_ff) $(TILE_LIB_FF)" SPEF=$(TOP_DIR)/final_ff.spef MODEL=$@ \
 	  $(OPENROAD) -log $(TOP_VIEWS)/model_clock_tree_ff.log flow/top/model_clock_tree.tcl
 $(TOP_VIEWS)/$(TOP)_tt.lib: $(TOP_DIR)/final.odb $(TOP_DIR)/final_ss.spef $(TILE_LIB_TT) $(TOP_SDC) flow/views.tcl flow/top/model_clock_tree.tcl
-	$(top_view_env) CORNER=tt LIBS="$(LIB_TT) $(TILE_LIB_TT)" SPEF=$(TOP_DIR)/final_ss.spef \
+	$(top_view_env) CORNER=tt LIBS="$(top_libs_tt) $(TILE_LIB_TT)" SPEF=$(TOP_DIR)/final_ss.spef \
 	  $(OPENROAD) -log $(TOP_VIEWS)/views_tt.log flow/views.tcl
-	$(top_view_env) LIBS="$(LIB_TT) $(TILE_LIB_TT)" SPEF=$(TOP_DIR)/final_ss.spef MODEL=$@ \
+	$(top_view_env) LIBS="$(top_libs_tt) $(TILE_LIB_TT)" SPEF=$(TOP_DIR)/final_ss.spef MODEL=$@ \
 	  $(OPENROAD) -log $(TOP_VIEWS)/model_clock_tree_tt.log flow/top/model_clock_tree.tcl
 
 .PHONY: cts-top route-global-top route-top eco-top eco-swap-top eco-insert-top final-top views-top

@@ -20,7 +20,7 @@ run_view_check = mkdir -p $(VIEWS_CHECKS_DIR) && ( $(1) > $(2) 2>&1; status=$$?;
 
 # Libraries of each level at one corner
 tile_handoff_libs = $(corner_libs_$(1))
-top_handoff_libs = $(corner_libs_$(1)) $(TILE_VIEWS)/$(TILE)_$(1).lib
+top_handoff_libs = $(top_libs_$(1)) $(TILE_VIEWS)/$(TILE)_$(1).lib
 corner_libs_tt = $(LIB_TT)
 
 .PHONY: views views-sdc checks-views checks-views-abstract checks-views-liberty checks-views-sdc checks-selftest-views

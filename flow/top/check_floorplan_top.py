@@ -189,8 +189,9 @@ check(not misplaced, "west and east pins sit on their edges beside the spine"
 # Check the routing layers
 max_level = block.getMaxRoutingLayer()
 top_layer = tech.findLayer(top_signal_layer)
+set_layer = tech.findRoutingLayer(max_level)
 check(max_level == top_layer.getRoutingLevel(),
-      f"signals route up to {top_signal_layer}, set to {tech.findRoutingLayer(max_level).getName()}")
+      f"signals route up to {top_signal_layer}, set to {set_layer.getName() if set_layer else 'no layer'}")
 
 # Check the M7 keep-out over the whole die
 keep_out_layer = tech.findLayer(keep_out_layer_name)
