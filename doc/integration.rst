@@ -76,7 +76,7 @@ Placement and routing layers
 ====================  ==========================================================
 Item                  Value
 ====================  ==========================================================
-Outline               453.330 x 462.780 um in run ``top-slew-margin``, from
+Outline               453.330 x 462.780 um in run ``top-hold-swaps``, from
                       the abstract's size
 West edge, M4         ``cand_*``, ``axi_*``, ``clk_core``, ``clk_cfg``,
                       ``rst_core_n``, ``rst_cfg_n``, ``scan_en``, ``scan_in``
@@ -145,18 +145,18 @@ top's models carry the figures that the timer reports with the tiles' own
 insertion included, since ``write_timing_model`` left that insertion out at
 SS and TT (:doc:`../runs/top_slew_margin`).
 
-The table gives them from the views of run ``top-slew-margin``, whose tile
-gives SIGNOFF PASS. ``checks/integration_figures.py`` prints them again on
-any later run.
+The table gives them from the views of run ``top-hold-swaps``, which
+gives SIGNOFF PASS at both levels. ``checks/integration_figures.py`` prints
+them again on any later run.
 
 ===================  ======  ==============  ============
 Clock                Corner  Earliest (ps)   Latest (ps)
 ===================  ======  ==============  ============
-``clk_core``         SS      512.8           630.2
-``clk_core``         TT      395.2           480.8
-``clk_core``         FF      328.1           408.3
-``clk_cfg``          SS      58.8            120.8
-``clk_cfg``          TT      43.9            89.7
+``clk_core``         SS      499.5           611.5
+``clk_core``         TT      387.8           475.2
+``clk_core``         FF      324.1           398.6
+``clk_cfg``          SS      58.7            121.2
+``clk_cfg``          TT      43.9            89.8
 ``clk_cfg``          FF      35.3            72.1
 ===================  ======  ==============  ============
 
@@ -206,25 +206,25 @@ The margin that the block leaves within these budgets is printed per
 interface by ``checks/integration_figures.py``, setup at SS and hold at FF.
 Inputs that the function never reads have no timed path and are left out.
 The scan ports are read in mode ``shift``, since ``scan_en`` holds them
-still in mode ``func``. On run ``top-slew-margin`` the drain output keeps
-70.2 ps of setup and 48.2 ps of hold within its budget.
+still in mode ``func``. On run ``top-hold-swaps`` the drain output keeps
+61.4 ps of setup and 39.7 ps of hold within its budget.
 
 =================  =====  =====  ======  ===========  ==========
 Interface          Mode   Ports  Unread  Setup at SS  Hold at FF
 =================  =====  =====  ======  ===========  ==========
-Candidate input    func   97     9       86.1         40.0
-Candidate ready    func   1      0       350.4        62.8
-Drain output       func   258    0       70.2         48.2
-Drain ready        func   1      0       114.7        43.0
-AXI4-Lite inputs   func   65     3       520.9        11.6
-AXI4-Lite outputs  func   41     0       598.9        23.9
-Scan inputs        shift  16     0       untimed      untimed
-Scan outputs       shift  16     0       6731.0       89.4
-Resets             func   2      0       319.6        untimed
+Candidate input    func   97     9       57.3         8.7
+Candidate ready    func   1      0       208.4        62.5
+Drain output       func   258    0       61.4         39.7
+Drain ready        func   1      0       169.2        20.1
+AXI4-Lite inputs   func   65     3       542.6        9.0
+AXI4-Lite outputs  func   41     0       597.8        23.4
+Scan inputs        shift  16     0       6558.7       7.4
+Scan outputs       shift  16     0       6590.1       26.9
+Resets             func   2      0       320.3        untimed
 =================  =====  =====  ======  ===========  ==========
 
-The scan inputs read as untimed in the stand-alone SDCs of mode ``shift``.
-The sign-off times shift mode itself, and this table was not traced further.
+The scan inputs are timed in mode ``shift``, since ``scan_en`` is free
+there.
 
 Resets
 ------
@@ -281,11 +281,11 @@ Level                  Corner  Pins    Latest pin    Setup slack  Hold slack
 =====================  ======  ======  ============  ===========  ==========
 ``splat_tile``         SS      3,712   4510.6        5611.6       28.9
 ``splat_tile``         FF      3,712   4032.5        6020.3       12.5
-``globeflower_hbs``    SS      11,628  7908.5        2501.8       17.2
-``globeflower_hbs``    FF      11,628  6339.5        3911.3       6.8
+``globeflower_hbs``    SS      11,628  7866.9        2541.1       22.3
+``globeflower_hbs``    FF      11,628  6298.1        3951.0       12.2
 =====================  ======  ======  ============  ===========  ==========
 
-The figures are those of runs ``tile-scan-shift`` and ``top-corner-eco``.
+The figures are those of runs ``tile-scan-shift`` and ``top-hold-swaps``.
 Capture is timed in mode ``func``. The chain lengths are printed by
 ``checks/integration_figures.py`` on the release run, from the stitchers'
 reports.

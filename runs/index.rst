@@ -309,6 +309,16 @@ estimated from placement. Area is the standard-cell area without fill.
      - 44 router markers, 21 deck markers
      - 8,262.7 (top cells)
      - :doc:`top_marker_blocks`
+   * - top-hold-swaps
+     - ``globeflower_hbs`` of run top-commit-port after an ECO round that swaps hold paths to RVT and capture clocks to SLVT, one slew buffer routed with every other net held, the route checked against the layout before it
+     - Routed, GDS, sign-off: tile SIGNOFF PASS on its new stream, top SIGNOFF PASS; flat skew 85.9 ps
+     - +12.95
+     - 0
+     - +3.4 (FF)
+     - 0
+     - 0
+     - 8,261.6 (top cells)
+     - :doc:`top_hold_swaps`
    * - top-split-leaves
      - ``globeflower_hbs``, spine on the nearest row, split clock leaves, locked repair rounds at global route
      - Routed, GDS, full sign-off: SIGNOFF FAIL (open: slack, clocks, electrical)

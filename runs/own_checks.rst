@@ -4,9 +4,9 @@ Own checks and their self-tests
 The project's own scripts cover what ``signoff`` does not measure. You run
 them with ``make checks`` on the final views, and ``make checks-selftest``
 plants a fault for each and passes only if every check then fails. This
-record gives what ran inside ``make signoff`` on the final tile of run
-``tile-three-rows`` and the final top of run ``top-clock-m6``
-(:doc:`three_rows`), from a clean clone of commit ``4c06791``.
+record gives what ``make -k checks`` gave on the final tile of run
+``tile-scan-shift`` and the final top of run ``top-hold-swaps``
+(:doc:`top_hold_swaps`), with the flow of commit ``912cc51``.
 
 Results
 -------
@@ -19,25 +19,25 @@ Results
      - Result
    * - Flat timing at SS (``checks-flat-ss``)
      - both final netlists, the top's SPEF and the tile's for each of 16 copies
-     - FAIL, setup -19.5 ps on 3 endpoints, the stall path into ``u_tile_r3_c3``; every other path into and out of each tile copy meets setup
+     - PASS, setup +13.0 ps with no violating endpoint; every path into and out of each tile copy meets setup
    * - Flat timing at FF (``checks-flat-ff``)
      - the same at FF
-     - FAIL, hold -0.4 ps from ``scan_in[2]`` to ``u_depth_sorter.g_bank[1].g_slot[9].payload_q[29]/SI`` in the top (named by a second run of the check); every path into and out of each tile copy meets hold
+     - PASS, hold +3.4 ps with no violating endpoint; every path into and out of each tile copy meets hold
    * - Skew of ``clk_core``, top and all tiles
      - the same
-     - FAIL at SS, 129.6 ps over 69,758 registers (limit 100), related 262.5 ps; PASS at FF, 97.7 ps
+     - PASS, 85.9 ps at SS and 60.2 ps at FF over 69,779 registers (limit 100)
    * - Broadcast hold promise at FF
      - the same
-     - PASS in all 16 copies, earliest arrival 31.3 ps or more after the copy's mean clock arrival (limit 14 ps)
+     - PASS in all 16 copies, earliest arrival 34.6 ps or more after the copy's mean clock arrival (limit 14 ps)
    * - Latency stages (``checks/latency.tcl``)
      - both final netlists and SPEF
-     - FAIL at SS on the stall stage into ``u_tile_r3_c3`` (-19.5 ps); 2 broadcast stages to all 16 tiles and every other stage pass at both corners
+     - PASS, 2 broadcast stages to all 16 tiles, the stall's suppressed edge at check + 3, slack positive at both corners
    * - Tile position ties
      - top ``final.v``
      - PASS, every copy's ``tile_col`` and ``tile_row`` pins driven by tie cells alone, to its own row and column
    * - SLVT share (``checks/slvt_share.py``)
      - both ``final.odb``
-     - PASS, 3.2% of the tile's cells (1,293 of 39,856) and 0.2% of the top's (120 of 53,571)
+     - PASS, 3.2% of the tile's cells (1,293 of 39,856) and 0.2% of the top's (127 of 52,215)
    * - Final floorplan, tile
      - tile ``final.odb``
      - PASS, 57.6% utilization against 58%
@@ -49,7 +49,7 @@ Results
      - PASS, 4 chains of 913 and 914 flops, 3,653 flops, 59 clock gates
    * - Scan shift, flat top (``checks-scan-top``)
      - both final netlists
-     - PASS, 16 chains of 4,365 and 4,366 flops, 69,850 flops, 1,132 clock gates passing all 5,232,104 shift edges
+     - PASS, 16 chains of 4,366 and 4,367 flops, 69,871 flops, 1,133 clock gates passing all 5,237,859 shift edges
    * - Four-state reset (``checks-reset``, Icarus, RTL)
      - ``design.json``
      - PASS, 854 samples of each core-side output and 427 of each AXI output, none unknown after reset
@@ -66,6 +66,11 @@ was -50.0 ps, flat hold at FF -13.7 ps and the flat skew 104.8 ps at SS.
 On the pair of run ``top-slew-margin`` flat setup was +12.4 ps, flat hold
 +1.5 ps and the skew 90.1 ps at SS, and every check passed but the tile's
 final utilization, 58.2% (:doc:`top_slew_margin`).
+On the tile of run ``tile-three-rows`` and the top of run ``top-clock-m6``
+(:doc:`three_rows`), flat setup at SS was -19.5 ps on the stall path into
+``u_tile_r3_c3``, flat hold at FF -0.4 ps from ``scan_in[2]``, and the skew
+at SS 129.6 ps. On the top of run ``top-marker-blocks`` flat hold at FF was
+-0.9 ps on two scan inputs of the depth sorter (:doc:`top_marker_blocks`).
 
 On the top of run ``top-east`` the flat skew was 227.8 ps at SS and 132.2 ps
 at FF, flat hold -137.2 ps at FF, and one tile-to-tile chain path missed hold

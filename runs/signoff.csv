@@ -5,19 +5,19 @@ globeflower_hbs,bench_stall_pct,0
 globeflower_hbs,bench_stall_pct_stress,38.393
 globeflower_hbs,bench_stalled_cycles,0
 globeflower_hbs,bench_stalled_cycles_stress,258
-globeflower_hbs,cell_area_um2,8262.68
+globeflower_hbs,cell_area_um2,8261.58
 globeflower_hbs,core_area_um2,199291
 globeflower_hbs,die_area_um2,209792
 globeflower_hbs,excepted_endpoints,224
 globeflower_hbs,exceptions,9
-globeflower_hbs,hold_slack_ns,-0.000914
-globeflower_hbs,max_delays_ns,24.2414
+globeflower_hbs,hold_slack_ns,0.003392
+globeflower_hbs,max_delays_ns,24.2323
 globeflower_hbs,period_ns,0.943
-globeflower_hbs,power_mw,89.9879
-globeflower_hbs,setup_slack_ns,0.011782
+globeflower_hbs,power_mw,89.9849
+globeflower_hbs,setup_slack_ns,0.012954
 globeflower_hbs,synth_cells,45698
 globeflower_hbs,timed_endpoints,68632
-globeflower_hbs,wire_length_um,699919
+globeflower_hbs,wire_length_um,699851
 splat_tile,bench_passes,9236
 splat_tile,bench_passes_stress,672
 splat_tile,bench_stall_pct,0

@@ -9,73 +9,62 @@ global stall. Each finished bin leaves on a 256-bit stream to the compositor.
 The block is built in ASAP7 for 1.06 GHz (943 ps) at SS, 0.63 V, 100 C, with
 hold at FF.
 
-![Routed top level (run top-marker-blocks): the top's cells in the spine, the channels and the east margin, around the sixteen splat_tile copies](doc/images/top_final.png)
+![Routed top level (run top-hold-swaps): the top's cells in the spine, the channels and the east margin, around the sixteen splat_tile copies](doc/images/top_final.png)
 
 ## Status
 
 The layout of this commit is the tile of run `tile-scan-shift` and the top
-of run `top-marker-blocks` ([held route checked for markers](runs/top_marker_blocks.rst)),
-which is the routed top of run `top-commit-port` after one round of a
-scripted buffer ECO on its routed database.
-The tile gives **SIGNOFF PASS** with 27 checks, and its release bars
-(`signoff run --release`) give **SIGNOFF PASS** with 28. It holds 57.6%
-final utilization, +11.7 ps of setup at SS and +5.4 ps of hold at FF.
+of run `top-hold-swaps` ([hold closed by threshold swaps](runs/top_hold_swaps.rst)),
+which is the routed top of run `top-commit-port` after a scripted ECO on
+its routed database.
+The tile gives **SIGNOFF PASS** with 28 checks on the stream that this
+flow writes. It holds 57.6% final utilization, +11.7 ps of setup at SS and
++5.4 ps of hold at FF.
 
-The top is not signed off. Its sign-off gives SIGNOFF FAIL with 26 checks
-passed, `electrical`, `clocks`, `grid` and `ir` among them. It fails `lvs` on two shorts
-between nets that the ECO's held route kept and moved and nets that it
-held, and `slack` on a hold miss of 0.9 ps at FF on two scan inputs of the
-depth sorter. Its routing check lists 44 markers, against 139 in run
-`top-corner-eco`, and 41 of them name a kept net. The deck (`drc`) lists
-21 markers in the same places, against 104.
+The top gives **SIGNOFF PASS** with 30 checks, `slack`, `electrical`,
+`routing`, `lvs`, `drc` and `levels` among them. It holds +12.95 ps of
+setup at SS and +3.39 ps of hold at FF at sign-off, with 52,231 top cells
+and no slew or capacitance miss. `signoff/pending` is empty.
 
-The ECO routes its new nets with every other net held as fixed wiring,
-and the router misses corner and end-of-line markers against held wires.
-The stage now checks the markers around its nets after each attempt and
-keeps the held nets that they name as routed nets in the next attempt. In
-run `top-marker-blocks` that took the markers between the ECO's nets and
-held nets from 118 to 1 in six attempts. The router, however, moves kept
-nets in its later passes against held nets, and neither it nor the check
-counts those markers. The flow's final timing reads +11.8 ps of setup at
-SS and -0.9 ps of hold at FF on the two scan inputs, which the second ECO
-round of run `top-corner-eco` had buffered. This run has no second round
-in its final layout.
-`signoff/pending` lists each miss with its figure.
+The ECO swaps cells instead of adding them wherever it can. Every hold
+endpoint under its margin swaps the LVT buffers and inverters of its path
+to RVT, which has the same footprint and is slower, and then the clock
+cells above its own register to SLVT. In run `top-hold-swaps` 25 RVT and 6
+SLVT swaps closed hold with no hold buffer, on top of the 49 SLVT clock
+swaps that keep the flat skew within its limit. Only the slew buffer on
+`net7253` is a new cell, and the held-net route laid its two nets clean in
+its first attempt. The route's check now compares the router's markers
+around every routed net with those of the same areas before the route, so
+that it fails on any marker that the route adds.
 
-The project's own flat timing at FF on this pair fails hold by the same
-0.9 ps on the same two endpoints. The candidate-input endpoints that missed
-flat hold by 2.1 ps in run `top-corner-eco` now meet it, since the ECO
-buffers paths from input ports below 8 ps. Flat skew at FF is 60.3 ps and
-the broadcast hold promise holds in all 16 copies (32.5 ps at least,
-against 14 ps). Flat setup at SS is +11.8 ps and flat skew at SS is
-86.5 ps, against 100 ps. The other own checks were not run on this layout. Their last results, on run `top-corner-eco`, are in
-[its record](runs/top_corner_eco.rst).
-
-The last pair that gave **SIGNOFF PASS** at both levels is run
-`top-slew-margin` (flow of commit `c11d7b9`, top models of `db522ea`). Its
-tile holds 58.2% final utilization against the specification's 58%, so that
-pair is not released. You rebuild it with `make signoff` at commit
-`58ede30`, whose flow is that of the run.
+Every own check passes on this pair (`make -k checks`). Flat timing of
+both netlists reads +13.0 ps of setup at SS and +3.4 ps of hold at FF, and
+flat skew on `clk_core` is 85.9 ps at SS and 60.2 ps at FF against 100 ps.
+The broadcast hold promise holds in all 16 copies, with the earliest
+arrival 34.6 ps after each copy's mean clock arrival, against 14 ps. The
+latency stages, tile position ties, SLVT share, final floorplans, M7
+keep-out, the scan shift through all 16 chains, the four-state reset and
+every hand-off view check pass too.
 
 ## Targets and results
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock at SS | 943 ps | Tile +11.7 ps, top +11.78 ps at sign-off, +11.8 ps flat | `tile-scan-shift`, `top-marker-blocks` in [runs](runs/index.rst) |
-| Hold at FF | no violation | Tile +5.4 ps; top -0.9 ps at sign-off and flat, on 2 scan-input paths of the depth sorter | `tile-scan-shift`, `top-marker-blocks` |
-| Size | about 400,000 placed cells | 689,942 (16 x 39,856 tile, 52,246 top, without fill) | `tile-scan-shift`, `top-marker-blocks` |
+| Core clock at SS | 943 ps | Tile +11.7 ps, top +12.95 ps at sign-off, +13.0 ps flat | `tile-scan-shift`, `top-hold-swaps` in [runs](runs/index.rst) |
+| Hold at FF | no violation | Tile +5.4 ps; top +3.39 ps at sign-off, +3.4 ps flat | `tile-scan-shift`, `top-hold-swaps` |
+| Size | about 400,000 placed cells | 689,927 (16 x 39,856 tile, 52,231 top, without fill) | `tile-scan-shift`, `top-hold-swaps` |
 | Lanes per tile | 2 to 4 | 2, nearest the planned size | [lanes sizing](runs/lanes_sizing.rst) |
 | Tile utilization | 58% final | 57.6% routed | `tile-scan-shift` |
 | Tile outline | 9,300 um2 at most | 9,239 um2, 96.12 um square | `tile-scan-shift` |
-| Top outline | 210,000 um2 at most | 209,792 um2, 453.3 x 462.8 um | `top-marker-blocks` |
-| Channels between tiles | 12 um at most | 10.15 um between columns, 11.88 um between rows | `top-marker-blocks` |
-| Skew on `clk_core` | 100 ps | 86.5 ps at SS and 60.3 ps at FF flat on the final netlists; sign-off's `clocks` passes | `top-marker-blocks` |
-| SLVT share | 25% at most | 3.2% tile, 0.2% top (121 cells) | `tile-scan-shift`, `top-marker-blocks` |
-| Static IR drop | 1.0% tile, 1.5% top | both pass sign-off's `ir` | `tile-scan-shift`, `top-marker-blocks` |
+| Top outline | 210,000 um2 at most | 209,792 um2, 453.3 x 462.8 um | `top-hold-swaps` |
+| Channels between tiles | 12 um at most | 10.15 um between columns, 11.88 um between rows | `top-hold-swaps` |
+| Skew on `clk_core` | 100 ps | 85.9 ps at SS and 60.2 ps at FF flat on the final netlists; sign-off's `clocks` passes | `top-hold-swaps` |
+| SLVT share | 25% at most | 3.2% tile, 0.2% top (127 cells) | `tile-scan-shift`, `top-hold-swaps` |
+| Static IR drop | 1.0% tile, 1.5% top | both pass sign-off's `ir` | `tile-scan-shift`, `top-hold-swaps` |
 | Conflict stalls, portrait workload | 15% of issue cycles at most | 0.000%; 38.4% in the directed stress case, where two lanes cap it at 50% | bench `test=workload`, `test=stress`, [stall stress](runs/stall_stress.rst) |
-| Broadcast latency | 3 cycles at most, equal for all tiles | 2 register stages in all 16 tiles, slack positive at SS and FF | `top-slew-margin`, [latency stages](runs/latency_stages.rst) |
-| Stall latency | 3 cycles at most after the check | edge h+3 suppressed in all 16 tiles, slack positive at SS and FF | `top-slew-margin`, [latency stages](runs/latency_stages.rst) |
-| Scan chains | 4 in each tile, 16 at the top | 16 top chains of 4,365 to 4,366 flops flushed on the final flat netlist | `top-slew-margin`, [run record](runs/top_slew_margin.rst) |
+| Broadcast latency | 3 cycles at most, equal for all tiles | 2 register stages in all 16 tiles, slack positive at SS and FF | `top-hold-swaps`, [latency stages](runs/latency_stages.rst) |
+| Stall latency | 3 cycles at most after the check | edge h+3 suppressed in all 16 tiles, slack positive at SS and FF | `top-hold-swaps`, [latency stages](runs/latency_stages.rst) |
+| Scan chains | 4 in each tile, 16 at the top | 16 top chains of 4,366 to 4,367 flops flushed on the final flat netlist | `top-hold-swaps`, [run record](runs/top_hold_swaps.rst) |
 
 ## RTL freeze
 
@@ -106,7 +95,7 @@ SIGNOFF PASS signs a level off. The ASAP7 platform is read from
 | `make place-tile` | `splat_tile` from RTL to a placed database in `build/splat_tile/` |
 | `make place-top` | `globeflower_hbs` from RTL to a placed database in `build/globeflower_hbs/` |
 | `make final-tile` | The tile's clock tree, routing, ECO, fill, GDS and extracted timing |
-| `make final-top views-top` | The top's scan chains, clock trees, routing, threshold-swap ECO, a buffer ECO round planned one corner a session and routed with the other nets held and checked for markers against them (`TOP_ECO_ROUNDS=2` adds a second round), fill, GDS, extracted timing and timing models |
+| `make final-top views-top` | The top's scan chains, clock trees, routing, threshold-swap ECO, an ECO round planned one corner a session that swaps hold paths to RVT and capture clocks to SLVT and buffers what is left, its new nets routed with the other nets held and checked against the layout before the route (`TOP_ECO_ROUNDS=2` adds a second round), fill, GDS, extracted timing and timing models |
 | `make final-top TOP_ECO=repair` | The same with the repair ECO, which routes again after its repair and takes over an hour at the top |
 | `make views` | The hand-off folder `build/handoff`: GDS, abstracts, timing models, netlists, SPEF, stand-alone SDCs and the `scan_en` shift reports of both levels, with a manifest |
 | `make signoff` | Both levels to GDS, `signoff run` on the tile and then the top, the hand-off views, and the project's own checks on them |
@@ -132,14 +121,12 @@ depend on it.
 
 ## Open items
 
-The top of run `top-marker-blocks` fails `lvs` on two shorts and `slack`
-on a 0.9 ps hold miss at FF. The held route lets markers through that name
-kept nets alone, and two of them were shorts at kept nets that the router
-had moved. The next steps are a held route that fails on every marker at a
-kept net whose wires changed, and the second ECO round, whose plan on this
-layout lists 61 hold endpoints and whose first attempt stopped on a Tcl
-error while it wrote its list of routed nets.
-`signoff/pending` lists each check that has not passed, with its figure.
+Sign-off's deck (`drc`) ran on 433 of the top's 2,162 windows, the sample
+that it draws, and its routing check covered the whole die. The flat netlist
+counts the port budgets from a reference register of its own, which can lie
+some ps from the top's, so the ECO keeps 8 ps of hold on paths from input
+ports where a swap can give it. One endpoint, `u_radiance_boost.result_q[12]/SI`
+from `scan_in[12]`, holds +7.3 ps at FF.
 The mutants that survive the bench, and the logic that no input reaches
 with two lanes, are in [runs/mutants.rst](runs/mutants.rst).
 
@@ -161,3 +148,6 @@ the buffer ECO on that routed top, which closes its hold, slew and skew.
 Run `top-marker-blocks` (commit `b822757`) checks the ECO's held route for
 markers against held nets, which takes them from 118 to 1, and fails
 sign-off on two shorts that the route let through.
+Run `top-hold-swaps` (commit `912cc51`) closes hold on that routed top by
+threshold swaps, routes only the slew buffer's two nets, and gives SIGNOFF
+PASS at the top on the tile of run `tile-scan-shift`.
