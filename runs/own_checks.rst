@@ -249,6 +249,22 @@ on a top without timing repair, and the check fails on them as it should.
 Self-tests
 ----------
 
+On the pair of run ``top-hold-swaps``, ``make -k checks-selftest`` planted
+its faults into the routed top and the final tile. The timing self-test
+took 25.8 minutes, and every check failed on its fault, as did the scan,
+reset and view checks::
+
+   PASS selftest flat_timing_ss: the check failed with status 1, first: FAIL flat setup slack at ss -1301.7 ps, 379 violating endpoints (limit >= 0)
+   PASS selftest flat_timing_ff: the check failed with status 1, first: FAIL flat hold slack at ff -122.2 ps, 87 violating endpoints (limit >= 0)
+   PASS selftest top_keep_out: the check failed with status 1, first: FAIL no routed signal or clock wire or via sits on a kept M7 track (1 of 4157 M7 shapes on 55481 routed nets do, first selftest_keep_out at x 226.560 um)
+   selftest: 1545 s  every check failed on its fault
+   SCAN SELFTEST PASS: 4 of 4 broken inputs caught
+   views_selftest:   73 s  every check failed on its fault
+
+The final floorplan check of the top also failed once on a database read
+from DEF, which carries no routing layers (:doc:`top_hold_swaps`).
+
+An earlier run of the same target gave the figures below.
 ``make checks-selftest`` took 12.7 minutes for the timing checks and under
 a few minutes for the scan and reset checks. Every check failed on its fault::
 
@@ -297,15 +313,9 @@ check on its planted fault::
 Weaknesses
 ----------
 
-* With no routed top, the timing self-test plants its top faults into the
-  placed top, on which flat timing already fails without a fault. Its flat
-  timing item therefore shows a failure, not that the fault caused it. The
-  tile's planted clock and stall parasitics did widen the spread inside each
-  tile from 51 to about 250 ps at SS.
-* The broadcast promise, the named related pair, the position ties and the
-  stage slacks have run only on the development views, whose wires are
-  estimated and whose top had no timing repair. Their first run on final
-  views is still to come.
+* The timing self-test plants its faults into the routed top, on which
+  every flat item passes without a fault, so each failure above comes from
+  its fault.
 * The promise reads each pin's arrival at the top cell that drives it, so a
   long last wire in the top makes the margin look smaller than it is. It
   never makes a broken promise pass.

@@ -175,6 +175,11 @@ new tile stream, gives::
    PASS  levels       1 of 1 items passed, 0 s
    SIGNOFF PASS globeflower_hbs: 30 passed; not applicable: frozen, antenna, faults, record
 
+The release bars (``--release``) then gave::
+
+   SIGNOFF PASS splat_tile: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+   SIGNOFF PASS globeflower_hbs: 31 passed; not applicable: frozen, antenna, faults
+
 It recorded setup +12.95 ps at SS, hold +3.39 ps at FF, 8,261.6 um2 of
 top cells and 699,851 um of wire (``runs/signoff.csv``). ``routing`` ran
 the router's rules over the whole die and found no marker. The deck ran on
@@ -196,6 +201,9 @@ layers.
 What failed or went unchecked
 -----------------------------
 
+* The sign-off runs judged the build folder, where the tile and the top up
+  to its routed database come from earlier sessions' runs of the same
+  stages. No ``make signoff`` from a clean checkout ran on this flow.
 * The deck ran on 433 of the top's 2,162 windows, the sample that sign-off
   draws. Whether the slew buffer's area lies in that sample was not read.
   The router's rules ran over the whole die in ``routing``, and the route's

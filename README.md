@@ -24,7 +24,16 @@ flow writes. It holds 57.6% final utilization, +11.7 ps of setup at SS and
 The top gives **SIGNOFF PASS** with 30 checks, `slack`, `electrical`,
 `routing`, `lvs`, `drc` and `levels` among them. It holds +12.95 ps of
 setup at SS and +3.39 ps of hold at FF at sign-off, with 52,231 top cells
-and no slew or capacitance miss. `signoff/pending` is empty.
+and no slew or capacitance miss. The release bars (`signoff run --release`)
+give **SIGNOFF PASS** at both levels, with 28 checks for the tile and 31
+for the top. `signoff/pending` is empty.
+
+These runs judged the build folder in which each stage had been redone
+when the content of its inputs changed. The tile and the top up to its
+routed database come from earlier sessions' runs of the same stages. A
+`make signoff` from a clean checkout has not been run on this flow, so the
+design is not yet signed off by the specification's own test, and no
+release is tagged.
 
 The ECO swaps cells instead of adding them wherever it can. Every hold
 endpoint under its margin swaps the LVT buffers and inverters of its path
@@ -121,6 +130,8 @@ depend on it.
 
 ## Open items
 
+The next step is `make signoff` from a clean checkout on this flow, which
+rebuilds both levels to GDS with their ECOs and takes several hours.
 Sign-off's deck (`drc`) ran on 433 of the top's 2,162 windows, the sample
 that it draws, and its routing check covered the whole die. The flat netlist
 counts the port budgets from a reference register of its own, which can lie
@@ -150,4 +161,6 @@ markers against held nets, which takes them from 118 to 1, and fails
 sign-off on two shorts that the route let through.
 Run `top-hold-swaps` (commit `912cc51`) closes hold on that routed top by
 threshold swaps, routes only the slew buffer's two nets, and gives SIGNOFF
-PASS at the top on the tile of run `tile-scan-shift`.
+PASS at the top on the tile of run `tile-scan-shift`, with the release bars
+passing at both levels. Release 1.0 waits for a `make signoff` from a clean
+checkout on this flow.
