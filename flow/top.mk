@@ -27,7 +27,7 @@ TOP_REPAIR_SLEW_MARGIN = 35
 TOP_REPAIR_CAP_MARGIN = 10
 TOP_ECO_SETUP_MARGIN = 0
 TOP_ECO_HOLD_MARGIN = 5
-# Choose the ECO rounds: swap (threshold swaps, then two rounds of buffers planned one corner a session), repair (the repair round ahead of the same) or none
+# Choose the ECO rounds: swap (threshold swaps, then the hold-swap and buffer rounds planned one corner a session), repair (the repair round ahead of the same) or none
 # The repair round's detailed routing still passes over the whole die, over an hour at the top, so the swap round is the default. The buffer rounds route only their changed nets, with every other net held.
 TOP_ECO ?= swap
 TOP_SWAP_SETUP_MARGIN = 5
@@ -39,10 +39,10 @@ top_swap_input = $(if $(filter repair,$(TOP_ECO)),$(TOP_DIR)/eco.odb,$(TOP_DIR)/
 TOP_ECO_ROUNDS ?= 1
 top_last_round = $(if $(filter 2,$(TOP_ECO_ROUNDS)),eco_insert2,eco_insert)
 top_finish_input = $(if $(filter none,$(TOP_ECO)),$(TOP_DIR)/route.odb,$(TOP_DIR)/$(top_last_round).odb)
-# Plan the last buffers one corner a session after the swaps, then insert them and route the changed nets
+# Plan the hold swaps and the last buffers one corner a session after the swaps, then insert them and route the changed nets
 # The scan ports' budgets count from a reference register that the constraints choose by its clock arrival, and the swap stage, with both corners in one session, chose another one than sign-off does. It read hold at +0.2 ps in run top-commit-port, where sign-off read -5.1 ps at SS and -4.0 ps at FF on four scan-input endpoints. Each plan session therefore loads one corner and extracts the wires itself, as the final timing does.
 TOP_INSERT_HOLD_MARGIN = 3
-# Keep 8 ps of hold on paths from input ports, which the flat netlist times against a reference register of its own
+# Swap for 8 ps of hold on paths from input ports, which the flat netlist times against a reference register of its own
 TOP_PORT_HOLD_MARGIN = 8
 TOP_HOLD_BUFFER = BUFx2_ASAP7_75t_L
 TOP_HOLD_DELAY_SS = 10
