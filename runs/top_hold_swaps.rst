@@ -203,7 +203,12 @@ What failed or went unchecked
 
 * The sign-off runs judged the build folder, where the tile and the top up
   to its routed database come from earlier sessions' runs of the same
-  stages. No ``make signoff`` from a clean checkout ran on this flow.
+  stages. A ``make signoff`` from a clean clone of commit ``8dd23cd`` rebuilt
+  the tile with a stream identical to this one (``LayoutDiff``) and gave
+  SIGNOFF PASS with 27 checks, but its top placement differed from the
+  build's under the same stage stamp (``DPL-0020`` mirrored 12,168 cells
+  against 12,169), so its top is another layout. It had not reached
+  detailed routing when this record was written.
 * The deck ran on 433 of the top's 2,162 windows, the sample that sign-off
   draws. Whether the slew buffer's area lies in that sample was not read.
   The router's rules ran over the whole die in ``routing``, and the route's

@@ -131,7 +131,16 @@ depend on it.
 ## Open items
 
 The next step is `make signoff` from a clean checkout on this flow, which
-rebuilds both levels to GDS with their ECOs and takes several hours.
+rebuilds both levels to GDS with their ECOs and takes several hours. One
+was started on commit `8dd23cd`. Its tile came out with the same figures
+and a stream that KLayout's `LayoutDiff` finds identical to the signed-off
+one, and gave **SIGNOFF PASS** with 27 checks (`lock` not applicable
+outside the project folder). Its top did not repeat the build's placement,
+though every stage stamp up to placement matched: the detailed placer's
+mirroring step turned 12,168 cells where the build's run turned 12,169,
+and the clock tree stage then read -5.4 ps of setup where the build read
+-6.3 ps. So the top's placement does not repeat exactly at the pinned thread
+count, and that rebuild's top must close on its own layout.
 Sign-off's deck (`drc`) ran on 433 of the top's 2,162 windows, the sample
 that it draws, and its routing check covered the whole die. The flat netlist
 counts the port budgets from a reference register of its own, which can lie
